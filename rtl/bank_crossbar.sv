@@ -37,15 +37,18 @@ module bank_crossbar #(
   // read requests to port A
   logic [PORTS-1:0]       request_enable;
   logic [PORTS-1:0][7:0]  request_address;
+  logic [5:0]             request_location;
 
   always_comb begin
+    request_location = '0;
     for (int bank = 0; bank < PORTS; bank++) begin
       request_enable[bank] = 1'b0;
       request_address[bank] = 8'd0;
       for (int port = 0; port < PORTS; port++) begin
-        if (read_enable[port] && bank_of(read_location[port]) == bank) begin
+        request_location = read_location[port];
+        if (read_enable[port] && bank_of(request_location) == bank) begin
           request_enable[bank] = 1'b1;
-          request_address[bank] = request_address[bank] | {2'b00, read_context, read_location[port][5:2]};
+          request_address[bank] = request_address[bank] | {2'b00, read_context, request_location[5:2]};
         end
       end
     end
@@ -78,16 +81,19 @@ module bank_crossbar #(
   logic [PORTS-1:0]       store_enable;
   logic [PORTS-1:0][7:0]  store_address;
   logic [PORTS-1:0][31:0] store_data;
+  logic [5:0]             store_location;
 
   always_comb begin
+    store_location = '0;
     for (int bank = 0; bank < PORTS; bank++) begin
       store_enable[bank] = 1'b0;
       store_address[bank] = 8'd0;
       store_data[bank] = 32'd0;
       for (int port = 0; port < PORTS; port++) begin
-        if (write_enable[port] && bank_of(write_location[port]) == bank) begin
+        store_location = write_location[port];
+        if (write_enable[port] && bank_of(store_location) == bank) begin
           store_enable[bank] = 1'b1;
-          store_address[bank] = store_address[bank] | {2'b00, write_context, write_location[port][5:2]};
+          store_address[bank] = store_address[bank] | {2'b00, write_context, store_location[5:2]};
           store_data[bank] = store_data[bank] | write_data[port];
         end
       end
@@ -120,10 +126,14 @@ module bank_crossbar #(
   endfunction
 
   always_ff @(posedge clk) begin
-    assert (banks_distinct(read_enable, read_location))
-      else $error("bank_crossbar: two reads meet in one bank");
-    assert (banks_distinct(write_enable, write_location))
-      else $error("bank_crossbar: two writes meet in one bank");
+    if (|read_enable) begin
+      assert (banks_distinct(read_enable, read_location))
+        else $error("bank_crossbar: two reads meet in one bank");
+    end
+    if (|write_enable) begin
+      assert (banks_distinct(write_enable, write_location))
+        else $error("bank_crossbar: two writes meet in one bank");
+    end
   end
 
 endmodule

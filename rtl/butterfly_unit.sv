@@ -108,7 +108,9 @@ module butterfly_unit (
         next_rows[next_count] = rows[row];
         next_count = next_count + 1;
       end
-      rows = next_rows;
+      for (int row = 0; row < PRODUCT_ROWS; row++) begin
+        rows[row] = next_rows[row];
+      end
       count = next_count;
     end
     return {rows[1], rows[0]};
@@ -125,31 +127,40 @@ module butterfly_unit (
   endfunction
 
   // sum and difference
+  // The operands are 17 bits wide, zero-extended into the 32-bit adder, whose
+  // upper part then folds away. Bits above 16 of the result are dropped.
   logic [31:0] lower_real;
   logic [31:0] lower_imag;
   logic [31:0] upper_real;
   logic [31:0] upper_imag;
-  logic [31:0] add_real;
-  logic [31:0] add_imag;
-  logic [31:0] subtract_real;
-  logic [31:0] subtract_imag;
+  logic [16:0] add_real;
+  logic [16:0] add_imag;
+  logic [16:0] subtract_real;
+  logic [16:0] subtract_imag;
   logic [31:0] sum_next;
 
-  assign lower_real = {{16{lower_word[15]}}, lower_word[15:0]};
-  assign lower_imag = {{16{lower_word[31]}}, lower_word[31:16]};
-  assign upper_real = {{16{upper_word[15]}}, upper_word[15:0]};
-  assign upper_imag = {{16{upper_word[31]}}, upper_word[31:16]};
+  assign lower_real = {15'd0, lower_word[15], lower_word[15:0]};
+  assign lower_imag = {15'd0, lower_word[31], lower_word[31:16]};
+  assign upper_real = {15'd0, upper_word[15], upper_word[15:0]};
+  assign upper_imag = {15'd0, upper_word[31], upper_word[31:16]};
 
-  assign add_real = fast_add(lower_real, upper_real, inverse);
-  assign add_imag = fast_add(lower_imag, upper_imag, inverse);
-  assign subtract_real = fast_add(lower_real, ~upper_real, 1'b1);
-  assign subtract_imag = fast_add(lower_imag, ~upper_imag, 1'b1);
+  assign add_real = 17'(fast_add(lower_real, upper_real, inverse));
+  assign add_imag = 17'(fast_add(lower_imag, upper_imag, inverse));
+  assign subtract_real = 17'(fast_add(lower_real, {15'd0, ~upper_real[16:0]}, 1'b1));
+  assign subtract_imag = 17'(fast_add(lower_imag, {15'd0, ~upper_imag[16:0]}, 1'b1));
+
+  function automatic logic [15:0] saturate_sum(input logic [16:0] value);
+    if (value[16] != value[15]) begin
+      return value[16] ? 16'h8000 : 16'h7fff;
+    end
+    return value[15:0];
+  endfunction
 
   always_comb begin
     if (inverse) begin
       sum_next = {add_imag[16:1], add_real[16:1]};
     end else begin
-      sum_next = {saturate(add_imag), saturate(add_real)};
+      sum_next = {saturate_sum(add_imag), saturate_sum(add_real)};
     end
   end
 
@@ -164,8 +175,8 @@ module butterfly_unit (
   // the forward transform uses the conjugate twiddle
   always_ff @(posedge clk) begin
     sum_first <= sum_next;
-    difference_real <= subtract_real[16:0];
-    difference_imag <= subtract_imag[16:0];
+    difference_real <= subtract_real;
+    difference_imag <= subtract_imag;
     cosine_digits <= booth_digits(cosine);
     sine_digits <= booth_digits(inverse ? sine : sine_negated);
     sine_negated_digits <= booth_digits(inverse ? sine_negated : sine);
@@ -189,15 +200,15 @@ module butterfly_unit (
   end
 
   // final add, scale and saturate
-  logic [31:0] rounded_real;
-  logic [31:0] rounded_imag;
+  logic [19:0] rounded_real;
+  logic [19:0] rounded_imag;
   logic [31:0] scaled_real;
   logic [31:0] scaled_imag;
 
-  assign rounded_real = fast_add(product_real[31:0], product_real[63:32], 1'b0);
-  assign rounded_imag = fast_add(product_imag[31:0], product_imag[63:32], 1'b0);
-  assign scaled_real = inverse_second ? {{13{rounded_real[31]}}, rounded_real[31:13]} : {{12{rounded_real[31]}}, rounded_real[31:12]};
-  assign scaled_imag = inverse_second ? {{13{rounded_imag[31]}}, rounded_imag[31:13]} : {{12{rounded_imag[31]}}, rounded_imag[31:12]};
+  assign rounded_real = 20'(fast_add(product_real[31:0], product_real[63:32], 1'b0) >> 12);
+  assign rounded_imag = 20'(fast_add(product_imag[31:0], product_imag[63:32], 1'b0) >> 12);
+  assign scaled_real = inverse_second ? {{13{rounded_real[19]}}, rounded_real[19:1]} : {{12{rounded_real[19]}}, rounded_real};
+  assign scaled_imag = inverse_second ? {{13{rounded_imag[19]}}, rounded_imag[19:1]} : {{12{rounded_imag[19]}}, rounded_imag};
 
   always_ff @(posedge clk) begin
     sum_word <= sum_second;

@@ -73,8 +73,8 @@ module channel_tracker
   logic                        demap_valid;
   bin_tag_t                    demap_tag;
   logic [23:0]                 demap_sample;
-  logic [5:0]                  demap_llr_mult;
-  logic [3:0]                  demap_llr_shift;
+  context_config_t [CONTEXTS-1:0] slot_settings;
+  logic [CONTEXTS-1:0][7:0]    slot_stale_limit;
 
   logic                        estimate_read_en;
   logic [7:0]                  estimate_read_address;
@@ -243,8 +243,6 @@ module channel_tracker
     .demap_valid                (demap_valid),
     .demap_tag                  (demap_tag),
     .demap_sample               (demap_sample),
-    .demap_llr_mult             (demap_llr_mult),
-    .demap_llr_shift            (demap_llr_shift),
     .output_credit_return       (output_credit_return),
     .load_credit_return         (load_credit_return),
     .symbol_retired             (symbol_retired),
@@ -264,6 +262,12 @@ module channel_tracker
     .locked_event               (locked_event)
   );
 
+  // settings of the symbol whose bins are in flight, which is the oldest slot of each context
+  for (genvar c = 0; c < CONTEXTS; c++) begin : g_slot_settings
+    assign slot_settings[c] = oldest_slot[c].symbol_config.context_config;
+    assign slot_stale_limit[c] = oldest_slot[c].symbol_config.stale_limit;
+  end
+
   // demapper and estimate memory
   soft_demapper u_demapper (
     .clk                   (clk),
@@ -272,8 +276,7 @@ module channel_tracker
     .demap_valid           (demap_valid),
     .demap_tag             (demap_tag),
     .demap_sample          (demap_sample),
-    .demap_llr_mult        (demap_llr_mult),
-    .demap_llr_shift       (demap_llr_shift),
+    .slot_settings         (slot_settings),
     .estimate_read_en      (estimate_read_en),
     .estimate_read_address (estimate_read_address),
     .estimate_read_data    (estimate_read_data),
@@ -307,6 +310,8 @@ module channel_tracker
     .demapped_sample           (demapped_sample),
     .demapped_estimate         (demapped_estimate),
     .demapped_llr              (demapped_llr),
+    .slot_settings             (slot_settings),
+    .slot_stale_limit          (slot_stale_limit),
     .reliability_read_en       (reliability_read_en),
     .reliability_read_address  (reliability_read_address),
     .reliability_read_data     (reliability_read_data),
@@ -404,11 +409,11 @@ module channel_tracker
     .unload_training      (unload_training),
     .unload_weight        (unload_weight),
     .unload_data          (unload_data),
-    .est_b_en             (estimate_update_en),
-    .est_b_write          (estimate_update_write),
-    .est_b_address        (estimate_update_address),
-    .est_b_write_data     (estimate_update_write_data),
-    .est_b_read_data      (estimate_update_read_data),
+    .estimate_en          (estimate_update_en),
+    .estimate_write       (estimate_update_write),
+    .estimate_address     (estimate_update_address),
+    .estimate_write_data  (estimate_update_write_data),
+    .estimate_read_data   (estimate_update_read_data),
     .update_done          (update_done),
     .update_done_context  (update_done_context),
     .update_done_training (update_done_training)

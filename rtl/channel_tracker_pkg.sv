@@ -1,7 +1,6 @@
 package channel_tracker_pkg;
 
   localparam int CONTEXTS = 4;
-  localparam int BINS = 64;
 
   // settings of one context
   typedef struct packed {
@@ -59,6 +58,7 @@ package channel_tracker_pkg;
   } symbol_slot_t;
 
   // a bin on its way from the scheduler through the demapper to the gate
+  // (its other settings are those of its context's oldest slot, which stays in place until the gate is done with it)
   typedef struct packed {
     logic [1:0] context_id;
     logic [5:0] bin;
@@ -71,8 +71,6 @@ package channel_tracker_pkg;
     logic load_charged;
     logic update;
     logic [1:0] modulation;
-    logic [3:0] threshold;
-    logic [7:0] stale_limit;
   } bin_tag_t;
 
   // beats the LLR output can hold, and load batches the gate can hold

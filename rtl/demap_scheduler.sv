@@ -20,8 +20,6 @@ module demap_scheduler
   output logic                        demap_valid,
   output bin_tag_t                    demap_tag,
   output logic [23:0]                 demap_sample,
-  output logic [5:0]                  demap_llr_mult,
-  output logic [3:0]                  demap_llr_shift,
 
   input  logic [1:0]                  output_credit_return,
   input  logic [1:0]                  load_credit_return,
@@ -56,8 +54,7 @@ module demap_scheduler
     logic            load;
     logic            load_charged;
     logic            update;
-    context_config_t context_config;
-    logic [7:0]      stale_limit;
+    logic [1:0]      modulation;
   } read_tag_t;
 
   // oldest slot of every context
@@ -66,7 +63,9 @@ module demap_scheduler
   logic [CONTEXTS-1:0] slot_well_formed;
   logic [CONTEXTS-1:0] slot_training;
   logic [6:0]          slot_count [CONTEXTS];
-  symbol_config_t      slot_config [CONTEXTS];
+  logic [1:0]          slot_modulation [CONTEXTS];
+  logic [3:0]          slot_weight [CONTEXTS];
+  logic [6:0]          slot_length [CONTEXTS];
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_slot
     assign slot_valid[c] = oldest_slot[c].valid;
@@ -74,7 +73,9 @@ module demap_scheduler
     assign slot_well_formed[c] = oldest_slot[c].well_formed;
     assign slot_training[c] = oldest_slot[c].training;
     assign slot_count[c] = oldest_slot[c].count;
-    assign slot_config[c] = oldest_slot[c].symbol_config;
+    assign slot_modulation[c] = oldest_slot[c].symbol_config.context_config.modulation;
+    assign slot_weight[c] = oldest_slot[c].symbol_config.weight;
+    assign slot_length[c] = oldest_slot[c].symbol_config.trunc_length;
   end
 
   // context state
@@ -103,7 +104,6 @@ module demap_scheduler
   logic [CONTEXTS-1:0] merges;
   logic [CONTEXTS-1:0] charged;
   logic [CONTEXTS-1:0] candidate;
-  symbol_config_t      chosen_config;
   logic                chosen_training;
   logic                issue_last;
   logic                issue_update;
@@ -132,7 +132,6 @@ module demap_scheduler
       end
     end
 
-    chosen_config = slot_config[issue_context];
     chosen_training = slot_training[issue_context];
     issue_last = slot_valid[issue_context] && slot_closed[issue_context] && slot_count[issue_context] == 7'd1;
     issue_update = issue_last && slot_well_formed[issue_context] && loads[issue_context];
@@ -217,8 +216,7 @@ module demap_scheduler
     issue_tag.load = loads[issue_context];
     issue_tag.load_charged = charged[issue_context];
     issue_tag.update = issue_update;
-    issue_tag.context_config = chosen_config.context_config;
-    issue_tag.stale_limit = chosen_config.stale_limit;
+    issue_tag.modulation = slot_modulation[issue_context];
   end
 
   always_ff @(posedge clk) begin
@@ -268,12 +266,8 @@ module demap_scheduler
     demap_tag.load <= data_tag.load;
     demap_tag.load_charged <= data_tag.load_charged;
     demap_tag.update <= data_tag.update;
-    demap_tag.modulation <= data_tag.context_config.modulation;
-    demap_tag.threshold <= data_tag.context_config.threshold;
-    demap_tag.stale_limit <= data_tag.stale_limit;
+    demap_tag.modulation <= data_tag.modulation;
     demap_sample <= symbol_buffer_read_data[23:0];
-    demap_llr_mult <= data_tag.context_config.llr_mult;
-    demap_llr_shift <= data_tag.context_config.llr_shift;
   end
 
   // lock and status
@@ -327,8 +321,8 @@ module demap_scheduler
     end else begin
       if (issue_valid && issue_update) begin
         job_slot_training[issue_context] <= chosen_training;
-        job_slot_weight[issue_context] <= chosen_config.weight;
-        job_slot_length[issue_context] <= chosen_config.trunc_length;
+        job_slot_weight[issue_context] <= slot_weight[issue_context];
+        job_slot_length[issue_context] <= slot_length[issue_context];
       end
 
       if (!job_valid || job_ready) begin

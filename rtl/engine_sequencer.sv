@@ -400,7 +400,11 @@ module engine_sequencer #(
         end
         WAIT: begin
           if (!(load_pending && load_context == context_register)) begin
-            state <= training_register ? FILL : TRANSFORM;
+            if (training_register) begin
+              state <= FILL;
+            end else begin
+              state <= TRANSFORM;
+            end
             stage <= 4'd0;
             cycle <= 4'd0;
             stall <= 4'd0;
@@ -493,16 +497,20 @@ module engine_sequencer #(
   // The unload of a job takes at most 14 batches of eight cycles, which always
   // ends before the next job has run the eleven stages before its final one.
   always_ff @(posedge clk) begin
-    assert (!(claim && unload_active))
-      else $error("engine_sequencer: final stage reached while the previous unload runs");
+    if (claim) begin
+      assert (!unload_active)
+        else $error("engine_sequencer: final stage reached while the previous unload runs");
+    end
   end
 
   // the load interface keeps a context's region untouched while its job runs
   always_ff @(posedge clk) begin
-    assert (!(load_pending && (state == FILL || state == TRANSFORM) && load_context == context_register))
-      else $error("engine_sequencer: load batch for context %0d during its job", load_context);
-    assert (!(load_pending && unload_active && load_context == unload_context))
-      else $error("engine_sequencer: load batch for context %0d during its unload", load_context);
+    if (load_pending) begin
+      assert (!((state == FILL || state == TRANSFORM) && load_context == context_register))
+        else $error("engine_sequencer: load batch for context %0d during its job", load_context);
+      assert (!(unload_active && load_context == unload_context))
+        else $error("engine_sequencer: load batch for context %0d during its unload", load_context);
+    end
   end
 
 endmodule

@@ -9,6 +9,8 @@ module reliability_gate
   input  logic [23:0]          demapped_sample,
   input  logic [31:0]          demapped_estimate,
   input  logic [5:0][4:0]      demapped_llr,
+  input  context_config_t [CONTEXTS-1:0] slot_settings,
+  input  logic [CONTEXTS-1:0][7:0] slot_stale_limit,
 
   output logic                 reliability_read_en,
   output logic [7:0]           reliability_read_address,
@@ -44,7 +46,6 @@ module reliability_gate
     logic       load;
     logic       load_charged;
     logic       update;
-    logic [7:0] stale_limit;
   } value_tag_t;
 
   function automatic logic signed [14:0] times_level(input logic signed [11:0] value, input logic [1:0] level);
@@ -170,11 +171,19 @@ module reliability_gate
     endcase
   end
 
+  // settings of the bin's symbol
+  // verilator lint_off UNUSEDSIGNAL
+  context_config_t    settings;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]         threshold;
+
+  assign settings = slot_settings[demapped_tag.context_id];
+  assign threshold = settings.threshold;
+
   // stage 1
   logic               valid_1;
   value_tag_t         tag_1;
-  logic [23:0]        sample_1;
-  logic [31:0]        estimate_1;
+  logic [31:0]        fallback_1;
   logic [3:0]         weakest_1;
   logic               accepted_1;
   logic               sign_real_1;
@@ -186,6 +195,24 @@ module reliability_gate
   logic signed [14:0] real_by_imag_level;
   logic [11:0]        factor_1;
 
+  // the value loaded when no LS product is: 4Y signed by the training value, else the estimate
+  logic signed [15:0] training_real;
+  logic signed [15:0] training_imag;
+  logic [31:0]        fallback;
+
+  assign training_real = {{2{input_real[11]}}, input_real, 2'b00};
+  assign training_imag = {{2{input_imag[11]}}, input_imag, 2'b00};
+
+  always_comb begin
+    if (!demapped_tag.training) begin
+      fallback = demapped_estimate;
+    end else if (TRAINING_POSITIVE[demapped_tag.bin]) begin
+      fallback = {training_imag, training_real};
+    end else begin
+      fallback = {-training_imag, -training_real};
+    end
+  end
+
   always_ff @(posedge clk) begin
     tag_1.context_id <= demapped_tag.context_id;
     tag_1.bin <= demapped_tag.bin;
@@ -196,11 +223,9 @@ module reliability_gate
     tag_1.load <= demapped_tag.load;
     tag_1.load_charged <= demapped_tag.load_charged;
     tag_1.update <= demapped_tag.update;
-    tag_1.stale_limit <= demapped_tag.stale_limit;
-    sample_1 <= demapped_sample;
-    estimate_1 <= demapped_estimate;
+    fallback_1 <= fallback;
     weakest_1 <= weakest;
-    accepted_1 <= weakest >= demapped_tag.threshold;
+    accepted_1 <= !demapped_tag.training && weakest >= threshold;
     sign_real_1 <= sign_real;
     sign_imag_1 <= sign_imag;
     imag_zero_1 <= imag_zero;
@@ -214,8 +239,7 @@ module reliability_gate
   // stage 2: c = Y conj(d)
   logic               valid_2;
   value_tag_t         tag_2;
-  logic [23:0]        sample_2;
-  logic [31:0]        estimate_2;
+  logic [31:0]        fallback_2;
   logic [3:0]         weakest_2;
   logic               accepted_2;
   logic [11:0]        factor_2;
@@ -240,8 +264,7 @@ module reliability_gate
 
   always_ff @(posedge clk) begin
     tag_2 <= tag_1;
-    sample_2 <= sample_1;
-    estimate_2 <= estimate_1;
+    fallback_2 <= fallback_1;
     weakest_2 <= weakest_1;
     accepted_2 <= accepted_1;
     factor_2 <= factor_1;
@@ -261,9 +284,7 @@ module reliability_gate
 
   logic               valid_3;
   batch_tag_t         tag_3;
-  logic               training_3;
-  logic [23:0]        sample_3;
-  logic [31:0]        estimate_3;
+  logic [31:0]        fallback_3;
   logic               accepted_3;
   logic signed [22:0] product_real_high;
   logic signed [22:0] product_real_low;
@@ -283,6 +304,10 @@ module reliability_gate
   assign access_2 = !tag_2.marked;
   assign writes_2 = valid_2 && access_2 && (tag_2.training || tag_2.locked);
 
+  logic [7:0] stale_limit;
+
+  assign stale_limit = slot_stale_limit[tag_2.context_id];
+
   always_comb begin
     if (tag_2.training || accepted_2) begin
       new_age = '0;
@@ -300,9 +325,7 @@ module reliability_gate
     tag_3.loaded <= tag_2.load && access_2;
     tag_3.load_charged <= tag_2.load_charged;
     tag_3.update <= tag_2.update;
-    training_3 <= tag_2.training;
-    sample_3 <= sample_2;
-    estimate_3 <= estimate_2;
+    fallback_3 <= fallback_2;
     accepted_3 <= accepted_2;
     product_real_high <= rotated_real * $signed({1'b0, factor_2[11:6]});
     product_real_low <= rotated_real * $signed({1'b0, factor_2[5:0]});
@@ -326,7 +349,7 @@ module reliability_gate
       end
 
       stale_event <= '0;
-      if (writes_2 && tag_2.stale_limit != 8'd0 && new_age == tag_2.stale_limit) begin
+      if (writes_2 && stale_limit != 8'd0 && new_age == stale_limit) begin
         stale_event[tag_2.context_id] <= 1'b1;
       end
 
@@ -352,24 +375,13 @@ module reliability_gate
   logic               valid_4;
   batch_tag_t         tag_4;
   logic [31:0]        ls_4;
-  logic signed [15:0] training_real;
-  logic signed [15:0] training_imag;
-
-  assign training_real = {{2{sample_3[11]}}, sample_3[11:0], 2'b00};
-  assign training_imag = {{2{sample_3[23]}}, sample_3[23:12], 2'b00};
 
   always_ff @(posedge clk) begin
     tag_4 <= tag_3;
-    if (training_3) begin
-      if (TRAINING_POSITIVE[tag_3.bin]) begin
-        ls_4 <= {training_imag, training_real};
-      end else begin
-        ls_4 <= {-training_imag, -training_real};
-      end
-    end else if (accepted_3) begin
+    if (accepted_3) begin
       ls_4 <= {saturate_ls(product_imag_high, product_imag_low), saturate_ls(product_real_high, product_real_low)};
     end else begin
-      ls_4 <= estimate_3;
+      ls_4 <= fallback_3;
     end
   end
 

@@ -8,8 +8,7 @@ module soft_demapper
   input  logic            demap_valid,
   input  bin_tag_t        demap_tag,
   input  logic [23:0]     demap_sample,
-  input  logic [5:0]      demap_llr_mult,
-  input  logic [3:0]      demap_llr_shift,
+  input  context_config_t [CONTEXTS-1:0] slot_settings,
 
   output logic            estimate_read_en,
   output logic [7:0]      estimate_read_address,
@@ -58,10 +57,6 @@ module soft_demapper
   bin_tag_t    tag_pipe [STAGES];
   logic [23:0] sample_pipe [STAGES];
   logic [31:0] estimate_pipe [2:STAGES-1];
-  logic [1:0]  modulation_pipe [7];
-  logic        zero_pipe [9];
-  logic [3:0]  shift_pipe [7];
-  logic [5:0]  mult_pipe [8];
 
   always_ff @(posedge gated_clk) begin
     tag_pipe[0] <= demap_tag;
@@ -75,29 +70,49 @@ module soft_demapper
     for (int s = 3; s < STAGES; s++) begin
       estimate_pipe[s] <= estimate_pipe[s-1];
     end
-
-    modulation_pipe[0] <= demap_tag.modulation;
-    for (int s = 1; s < 7; s++) begin
-      modulation_pipe[s] <= modulation_pipe[s-1];
-    end
-
-    zero_pipe[0] <= !demap_tag.locked || demap_tag.unoccupied;
-    for (int s = 1; s < 9; s++) begin
-      zero_pipe[s] <= zero_pipe[s-1];
-    end
-
-    shift_pipe[0] <= demap_llr_shift;
-    for (int s = 1; s < 7; s++) begin
-      shift_pipe[s] <= shift_pipe[s-1];
-    end
-
-    mult_pipe[0] <= demap_llr_mult;
-    for (int s = 1; s < 8; s++) begin
-      mult_pipe[s] <= mult_pipe[s-1];
-    end
   end
 
   assign demapped_tag = tag_pipe[STAGES-1];
+
+  // modulation of the bin in stages 3, 4 and 6, and its zero flag in stage 8
+  // (copies of whole stages, since Icarus cannot select a member of an array element)
+  // verilator lint_off UNUSEDSIGNAL
+  bin_tag_t   tag_3;
+  bin_tag_t   tag_4;
+  bin_tag_t   tag_5;
+  bin_tag_t   tag_6;
+  bin_tag_t   tag_8;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [1:0] modulation_3;
+  logic [1:0] modulation_4;
+  logic [1:0] modulation_6;
+  logic       zero_8;
+
+  assign tag_3 = tag_pipe[3];
+  assign tag_4 = tag_pipe[4];
+  assign tag_5 = tag_pipe[5];
+  assign tag_6 = tag_pipe[6];
+  assign tag_8 = tag_pipe[8];
+  assign modulation_3 = tag_3.modulation;
+  assign modulation_4 = tag_4.modulation;
+  assign modulation_6 = tag_6.modulation;
+  assign zero_8 = !tag_8.locked || tag_8.unoccupied;
+
+  // shift and scale of the bin's symbol, read in stage 5
+  // verilator lint_off UNUSEDSIGNAL
+  context_config_t settings_5;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [3:0]      shift_6;
+  logic [5:0]      mult_6;
+  logic [5:0]      mult_7;
+
+  assign settings_5 = slot_settings[tag_5.context_id];
+
+  always_ff @(posedge gated_clk) begin
+    shift_6 <= settings_5.llr_shift;
+    mult_6 <= settings_5.llr_mult;
+    mult_7 <= mult_6;
+  end
   assign demapped_sample = sample_pipe[STAGES-1];
   assign demapped_estimate = estimate_pipe[STAGES-1];
 
@@ -149,24 +164,33 @@ module soft_demapper
     end
   end
 
-  // decision boundary T = (p G) >> 9, with G = 1295 = 1024 + 256 + 16 - 1 and 632 = 512 + 128 - 8
+  // decision boundary T = (p G) >> 9, with G = 1295 = 1024 + 256 + 16 - 1 and 632 = 512 + 128 - 8,
+  // as one sum whose terms the modulation picks
   logic [33:0] power_wide;
-  logic [24:0] boundary_qam16;
-  logic [24:0] boundary_qam64;
+  logic        qam16_3;
+  logic [33:0] term_first;
+  logic [33:0] term_second;
+  logic [33:0] term_third;
+  logic [33:0] term_subtracted;
+  logic [24:0] boundary_product;
   logic [24:0] boundary [4:6];
   logic [23:0] magnitude_real;
   logic [23:0] magnitude_imag;
 
   assign power_wide = 34'(power);
-  assign boundary_qam16 = 25'(((power_wide << 10) + (power_wide << 8) + (power_wide << 4) - power_wide) >> 9);
-  assign boundary_qam64 = 25'(((power_wide << 9) + (power_wide << 7) - (power_wide << 3)) >> 9);
+  assign qam16_3 = modulation_3 == MOD_QAM16;
+  assign term_first = qam16_3 ? power_wide << 10 : power_wide << 9;
+  assign term_second = qam16_3 ? power_wide << 8 : power_wide << 7;
+  assign term_third = qam16_3 ? power_wide << 4 : 34'd0;
+  assign term_subtracted = qam16_3 ? power_wide : power_wide << 3;
+  assign boundary_product = 25'((term_first + term_second + term_third - term_subtracted) >> 9);
 
   always_ff @(posedge gated_clk) begin
-    case (modulation_pipe[3])
-      MOD_QAM16: boundary[4] <= boundary_qam16;
-      MOD_QAM64: boundary[4] <= boundary_qam64;
-      default:   boundary[4] <= '0;
-    endcase
+    if (modulation_3 == MOD_QAM16 || modulation_3 == MOD_QAM64) begin
+      boundary[4] <= boundary_product;
+    end else begin
+      boundary[4] <= '0;
+    end
     magnitude_real <= equalized_real[3][24] ? 24'(-equalized_real[3]) : equalized_real[3][23:0];
     magnitude_imag <= equalized_imag[3][24] ? 24'(-equalized_imag[3]) : equalized_imag[3][23:0];
     boundary[5] <= boundary[4];
@@ -185,7 +209,7 @@ module soft_demapper
   assign boundary_double = 27'({boundary[4], 1'b0});
 
   always_ff @(posedge gated_clk) begin
-    if (modulation_pipe[4] == MOD_QAM64) begin
+    if (modulation_4 == MOD_QAM64) begin
       outer_real[5] <= boundary_double - 27'(magnitude_real);
       outer_imag[5] <= boundary_double - 27'(magnitude_imag);
     end else begin
@@ -207,17 +231,25 @@ module soft_demapper
     inner_imag <= offset_imag[26] ? 27'(boundary[5]) + offset_imag : 27'(boundary[5]) - offset_imag;
   end
 
-  // selection, shift and 12-bit saturation of the LLRs
+  // selection, shift and saturation of the LLRs
+  // A shifted LLR is saturated to 9 bits rather than 12. Since llr_mult is at
+  // least 1 whenever it is not 0, any value beyond -256 to 255 is clamped to
+  // -15 or 15 at the end either way, so the result is that of sat12.
   logic signed [26:0] selected [6];
-  logic signed [26:0] shifted [6];
-  logic signed [11:0] saturated [6];
+  logic        [25:0] overflow_mask;
+  logic        [8:0]  window [6];
+  logic               overflow [6];
+  logic signed [8:0]  saturated [6];
+
+  // bits that must equal the sign for the shifted value to fit 9 bits
+  assign overflow_mask = ~26'((27'd1 << (5'd8 + 5'(shift_6))) - 27'd1);
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       selected[k] = '0;
     end
     selected[0] = 27'(equalized_real[6]);
-    case (modulation_pipe[6])
+    case (modulation_6)
       MOD_QPSK: begin
         selected[1] = 27'(equalized_imag[6]);
       end
@@ -237,48 +269,47 @@ module soft_demapper
       end
     endcase
     for (int k = 0; k < 6; k++) begin
-      shifted[k] = selected[k] >>> shift_pipe[6];
+      window[k] = 9'(selected[k] >> shift_6);
+      overflow[k] = |((selected[k][25:0] ^ {26{selected[k][26]}}) & overflow_mask);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 6; k++) begin
-      if (shifted[k] > 27'sd2047) begin
-        saturated[k] <= 12'sd2047;
-      end else if (shifted[k] < -27'sd2048) begin
-        saturated[k] <= -12'sd2048;
+      if (overflow[k]) begin
+        saturated[k] <= selected[k][26] ? -9'sd256 : 9'sd255;
       end else begin
-        saturated[k] <= shifted[k][11:0];
+        saturated[k] <= window[k];
       end
     end
   end
 
   // scale
-  logic signed [18:0] scaled [6];
+  logic signed [15:0] scaled [6];
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 6; k++) begin
-      scaled[k] <= saturated[k] * $signed({1'b0, mult_pipe[7]});
+      scaled[k] <= saturated[k] * $signed({1'b0, mult_7});
     end
   end
 
   // clamp to 5 bits, zero for unlocked contexts and unoccupied bins
-  logic signed [14:0] quotient [6];
+  logic signed [11:0] quotient [6];
   logic signed [4:0]  llr_value [6];
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
-      quotient[k] = scaled[k][18:4];
+      quotient[k] = scaled[k][15:4];
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 6; k++) begin
-      if (zero_pipe[8]) begin
+      if (zero_8) begin
         llr_value[k] <= '0;
-      end else if (quotient[k] > 15'sd15) begin
+      end else if (quotient[k] > 12'sd15) begin
         llr_value[k] <= 5'sd15;
-      end else if (quotient[k] < -15'sd15) begin
+      end else if (quotient[k] < -12'sd15) begin
         llr_value[k] <= -5'sd15;
       end else begin
         llr_value[k] <= quotient[k][4:0];

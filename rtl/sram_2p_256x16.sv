@@ -73,8 +73,10 @@ module sram_2p_256x16 (
 
   // the macro has no collision logic
   always_ff @(posedge clk) begin
-    assert (!(a_en && b_en && a_address == b_address && (a_write || b_write)))
-      else $error("sram_2p_256x16: ports A and B meet on address %0d", a_address);
+    if (a_en && b_en) begin
+      assert (a_address != b_address || !(a_write || b_write))
+        else $error("sram_2p_256x16: ports A and B meet on address %0d", a_address);
+    end
   end
 
 endmodule

@@ -80,6 +80,49 @@ module transform_engine #(
   operation_flags_t  operation_flags [STAGES];
   operation_fields_t operation_fields [STAGES];
 
+  // Stages read outside the pipeline get their own copy, because Icarus cannot
+  // select a member of an array element. Each copy uses only some fields.
+  // verilator lint_off UNUSEDSIGNAL
+  operation_flags_t  read_flags;
+  operation_fields_t read_fields;
+  operation_flags_t  request_flags;
+  operation_fields_t request_fields;
+  operation_fields_t data_fields;
+  operation_flags_t  operand_flags;
+  operation_fields_t operand_fields;
+  operation_flags_t  written_flags;
+  operation_fields_t written_fields;
+  operation_flags_t  write_flags;
+  operation_fields_t write_fields;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign read_flags = operation_flags[0];
+  assign read_fields = operation_fields[0];
+  assign request_flags = operation_flags[REQUEST_STAGE];
+  assign request_fields = operation_fields[REQUEST_STAGE];
+  assign data_fields = operation_fields[READ_STAGE];
+  assign operand_flags = operation_flags[OPERAND_STAGE];
+  assign operand_fields = operation_fields[OPERAND_STAGE];
+  assign written_flags = operation_flags[WRITE_STAGE - 1];
+  assign written_fields = operation_fields[WRITE_STAGE - 1];
+  assign write_flags = operation_flags[WRITE_STAGE];
+  assign write_fields = operation_fields[WRITE_STAGE];
+
+  // named fields
+  logic [PORTS-1:0]       read_enable;
+  logic [PORTS-1:0][5:0]  read_location;
+  logic [PORTS-1:0][5:0]  data_location;
+  logic [PORTS-1:0]       data_zero;
+  logic [UNITS-1:0][4:0]  operand_twiddle;
+  logic [3:0]             operand_word;
+
+  assign read_enable = read_flags.enable;
+  assign read_location = read_fields.location;
+  assign data_location = data_fields.location;
+  assign data_zero = data_fields.zero;
+  assign operand_twiddle = operand_fields.twiddle;
+  assign operand_word = operand_fields.location[0][5:2];
+
   // sequencer
   logic                     sequencer_busy;
   logic                     final_written;
@@ -107,7 +150,7 @@ module transform_engine #(
     .load_context        (pending_context),
     .unload_ready        (unload_ready),
     .final_written       (final_written),
-    .final_written_cycle (operation_fields[WRITE_STAGE - 1].cycle),
+    .final_written_cycle (written_fields.cycle),
     .issue_butterfly     (issue_flags.butterfly),
     .issue_fill          (issue_flags.fill),
     .issue_unload        (issue_flags.unload),
@@ -191,14 +234,14 @@ module transform_engine #(
   ) u_crossbar (
     .clk                (engine_clock),
     .rst_n              (rst_n),
-    .read_enable        (operation_flags[0].enable),
-    .read_location      (operation_fields[0].location),
-    .read_context       (operation_fields[0].region),
+    .read_enable        (read_enable),
+    .read_location      (read_location),
+    .read_context       (read_fields.region),
     .bank_read_enable   (bank_read_enable),
     .bank_read_address  (bank_read_address),
     .bank_read_data     (bank_read_data),
-    .data_location      (operation_fields[READ_STAGE].location),
-    .data_zero          (operation_fields[READ_STAGE].zero),
+    .data_location      (data_location),
+    .data_zero          (data_zero),
     .operand_data       (operand_data),
     .write_enable       (write_enable),
     .write_location     (write_location),
@@ -212,6 +255,7 @@ module transform_engine #(
   // The banks run on the free clock, so that their clock pins can take the early
   // branch of the tree. Their requests come from gated registers that are idle
   // before the gate closes.
+  /* verilator lint_off PINCONNECTEMPTY */
   sram_2p_256x32 u_bank0 (
     .clk          (clk),
     .a_en         (bank_read_enable[0]),
@@ -297,6 +341,7 @@ module transform_engine #(
       .b_read_data  ()
     );
   end
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // butterfly units
   logic [UNITS-1:0][31:0] sum_word;
@@ -308,7 +353,7 @@ module transform_engine #(
     logic signed [13:0] sine_negated;
 
     twiddle_table u_twiddle (
-      .index        (operation_fields[OPERAND_STAGE].twiddle[unit]),
+      .index        (operand_twiddle[unit]),
       .cosine       (cosine),
       .sine         (sine),
       .sine_negated (sine_negated)
@@ -316,7 +361,7 @@ module transform_engine #(
 
     butterfly_unit u_butterfly (
       .clk             (engine_clock),
-      .inverse         (operation_fields[OPERAND_STAGE].inverse),
+      .inverse         (operand_fields.inverse),
       .lower_word      (operand_data[2 * unit]),
       .upper_word      (operand_data[2 * unit + 1]),
       .cosine          (cosine),
@@ -331,31 +376,26 @@ module transform_engine #(
   logic [31:0] fill_average;
   logic [31:0] fill_lower_edge;
   logic [31:0] fill_upper_edge;
-  logic [16:0] average_real;
-  logic [16:0] average_imag;
+  logic [15:0] average_real;
+  logic [15:0] average_imag;
 
-  assign average_real = {operand_data[0][15], operand_data[0][15:0]} + {operand_data[2][15], operand_data[2][15:0]};
-  assign average_imag = {operand_data[0][31], operand_data[0][31:16]} + {operand_data[2][31], operand_data[2][31:16]};
+  assign average_real = 16'(($signed({operand_data[0][15], operand_data[0][15:0]}) + $signed({operand_data[2][15], operand_data[2][15:0]})) >>> 1);
+  assign average_imag = 16'(($signed({operand_data[0][31], operand_data[0][31:16]}) + $signed({operand_data[2][31], operand_data[2][31:16]})) >>> 1);
 
   always_ff @(posedge engine_clock) begin
-    if (operation_flags[OPERAND_STAGE].fill && operation_fields[OPERAND_STAGE].fill_slot == 3'd0) begin
-      fill_average <= {average_imag[16:1], average_real[16:1]};
+    if (operand_flags.fill && operand_fields.fill_slot == 3'd0) begin
+      fill_average <= {average_imag, average_real};
       fill_lower_edge <= operand_data[1];
     end
-    if (operation_flags[OPERAND_STAGE].fill && operation_fields[OPERAND_STAGE].fill_slot == 3'd1) begin
+    if (operand_flags.fill && operand_fields.fill_slot == 3'd1) begin
       fill_upper_edge <= operand_data[0];
     end
   end
 
   // write sources: butterfly results, null fill words, else the waiting load batch
-  operation_flags_t  write_flags;
-  operation_fields_t write_fields;
-
-  assign write_flags = operation_flags[WRITE_STAGE];
-  assign write_fields = operation_fields[WRITE_STAGE];
   // An unload read decided now is requested two cycles later, after the write
   // of the operation that is one stage short of the write stage.
-  assign final_written = operation_flags[WRITE_STAGE - 1].butterfly && operation_fields[WRITE_STAGE - 1].final_stage;
+  assign final_written = written_flags.butterfly && written_fields.final_stage;
 
   always_comb begin
     write_enable = '0;
@@ -370,8 +410,8 @@ module transform_engine #(
         write_data[2 * unit + 1] = difference_word[unit];
       end
     end else if (write_flags.fill) begin
+      write_enable = write_fields.fill_mask;
       for (int lane = 0; lane < 4; lane++) begin
-        write_enable[lane] = write_fields.fill_mask[lane];
         write_location[lane] = {write_fields.fill_word, 2'(lane)};
         if (write_fields.fill_word == 4'd0) begin
           write_data[lane] = fill_average;
@@ -384,8 +424,8 @@ module transform_engine #(
     end else if (load_pending) begin
       load_written = 1'b1;
       write_context = pending_context;
+      write_enable = pending_mask;
       for (int lane = 0; lane < 4; lane++) begin
-        write_enable[lane] = pending_mask[lane];
         write_location[lane] = {pending_word, 2'(lane)};
         write_data[lane] = pending_data[lane];
       end
@@ -393,25 +433,26 @@ module transform_engine #(
   end
 
   // unload batches to the update unit
-  assign unload_request = operation_flags[0].unload;
-  assign unload_valid = operation_flags[OPERAND_STAGE].unload;
-  assign unload_context = operation_fields[OPERAND_STAGE].region;
-  assign unload_word = operation_fields[OPERAND_STAGE].location[0][5:2];
-  assign unload_last = operation_fields[OPERAND_STAGE].last;
-  assign unload_training = operation_fields[OPERAND_STAGE].training;
-  assign unload_weight = operation_fields[OPERAND_STAGE].weight;
+  assign unload_request = read_flags.unload;
+  assign unload_valid = operand_flags.unload;
+  assign unload_context = operand_fields.region;
+  assign unload_word = operand_word;
+  assign unload_last = operand_fields.last;
+  assign unload_training = operand_fields.training;
+  assign unload_weight = operand_fields.weight;
 
   for (genvar lane = 0; lane < 4; lane++) begin : unload_lanes
     assign unload_data[lane] = operand_data[lane];
   end
 
   // clock enable
+  // a port enable is never set without an operation flag, so any set bit of a stage's flags means work
   logic pipeline_busy;
 
   always_comb begin
     pipeline_busy = |bank_write_enable;
     for (int stage = 0; stage < STAGES; stage++) begin
-      pipeline_busy = pipeline_busy | operation_flags[stage].butterfly | operation_flags[stage].fill | operation_flags[stage].unload;
+      pipeline_busy = pipeline_busy | (|operation_flags[stage]);
     end
   end
 
@@ -419,22 +460,42 @@ module transform_engine #(
 
   // A read must never reach a location whose write is still in the pipeline or
   // in the load batch register.
+  // verilator lint_off UNUSEDSIGNAL
   function automatic logic write_in_flight(input logic [1:0] region, input logic [5:0] location);
     logic found;
+    operation_flags_t flags;
+    operation_fields_t fields;
+    logic [PORTS-1:0] enable;
+    logic [PORTS-1:0][5:0] locations;
+    logic [3:0] mask;
     found = load_pending && pending_context == region && pending_word == location[5:2] && pending_mask[location[1:0]];
     for (int stage = REQUEST_STAGE + 1; stage < STAGES; stage++) begin
+      flags = operation_flags[stage];
+      fields = operation_fields[stage];
+      enable = flags.enable;
+      locations = fields.location;
+      mask = fields.fill_mask;
       for (int port = 0; port < PORTS; port++) begin
-        found = found | (operation_flags[stage].butterfly && operation_flags[stage].enable[port] && operation_fields[stage].region == region && operation_fields[stage].location[port] == location);
+        found = found | (flags.butterfly && enable[port] && fields.region == region && locations[port] == location);
       end
-      found = found | (operation_flags[stage].fill && operation_fields[stage].region == region && operation_fields[stage].fill_word == location[5:2] && operation_fields[stage].fill_mask[location[1:0]]);
+      found = found | (flags.fill && fields.region == region && fields.fill_word == location[5:2] && mask[location[1:0]]);
     end
     return found;
   endfunction
+  // verilator lint_on UNUSEDSIGNAL
+
+  logic [PORTS-1:0]      request_enable;
+  logic [PORTS-1:0][5:0] request_location;
+
+  assign request_enable = request_flags.enable;
+  assign request_location = request_fields.location;
 
   always_ff @(posedge engine_clock) begin
     for (int port = 0; port < PORTS; port++) begin
-      assert (!(operation_flags[REQUEST_STAGE].enable[port] && write_in_flight(operation_fields[REQUEST_STAGE].region, operation_fields[REQUEST_STAGE].location[port])))
-        else $error("transform_engine: read of context %0d location %0d with its write in flight", operation_fields[REQUEST_STAGE].region, operation_fields[REQUEST_STAGE].location[port]);
+      if (request_enable[port]) begin
+        assert (!write_in_flight(request_fields.region, request_location[port]))
+          else $error("transform_engine: read of context %0d location %0d with its write in flight", request_fields.region, request_location[port]);
+      end
     end
   end
 

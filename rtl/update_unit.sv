@@ -13,11 +13,11 @@ module update_unit (
   input  logic [3:0]       unload_weight,
   input  logic [3:0][31:0] unload_data,
 
-  output logic             est_b_en,
-  output logic             est_b_write,
-  output logic [7:0]       est_b_address,
-  output logic [31:0]      est_b_write_data,
-  input  logic [31:0]      est_b_read_data,
+  output logic             estimate_en,
+  output logic             estimate_write,
+  output logic [7:0]       estimate_address,
+  output logic [31:0]      estimate_write_data,
+  input  logic [31:0]      estimate_read_data,
 
   output logic             update_done,
   output logic [1:0]       update_done_context,
@@ -27,6 +27,7 @@ module update_unit (
   import channel_tracker_pkg::*;
 
   localparam int BUFFERS = 2;
+  localparam int BLEND_ROWS = 10;
 
   // Sums wider than about 16 bits use a parallel prefix adder, because a ripple
   // carry does not fit the period at the slow corner.
@@ -51,15 +52,12 @@ module update_unit (
   // result * (weight + 1) + old * (15 - weight) + 8 as a sum and a carry word.
   // Each row has its sign bit inverted and the missing sign extension is folded
   // into the constant.
-  function automatic logic [47:0] carry_save_blend(input logic [15:0] result, input logic [15:0] old, input logic [3:0] weight);
-    logic [23:0] rows [10];
-    logic [23:0] next_rows [10];
-    logic [4:0]  result_factor;
-    logic [3:0]  old_factor;
+  function automatic logic [47:0] carry_save_blend(input logic [15:0] result, input logic [15:0] old,
+                                                   input logic [4:0] result_factor, input logic [3:0] old_factor);
+    logic [23:0] rows [BLEND_ROWS];
+    logic [23:0] next_rows [BLEND_ROWS];
     int count;
     int next_count;
-    result_factor = {1'b0, weight} + 5'd1;
-    old_factor = ~weight;
     for (int row = 0; row < 5; row++) begin
       rows[row] = {8'd0, ~(result_factor[row] & result[15]), result[14:0] & {15{result_factor[row]}}} << row;
     end
@@ -67,10 +65,10 @@ module update_unit (
       rows[5 + row] = {8'd0, ~(old_factor[row] & old[15]), old[14:0] & {15{old_factor[row]}}} << row;
     end
     rows[9] = 24'he90008;
-    for (int row = 0; row < 10; row++) begin
+    for (int row = 0; row < BLEND_ROWS; row++) begin
       next_rows[row] = 24'd0;
     end
-    count = 10;
+    count = BLEND_ROWS;
     for (int level = 0; level < 5; level++) begin
       next_count = 0;
       for (int group = 0; group < count / 3; group++) begin
@@ -82,7 +80,9 @@ module update_unit (
         next_rows[next_count] = rows[row];
         next_count = next_count + 1;
       end
-      rows = next_rows;
+      for (int row = 0; row < BLEND_ROWS; row++) begin
+        rows[row] = next_rows[row];
+      end
       count = next_count;
     end
     return {rows[1], rows[0]};
@@ -191,8 +191,12 @@ module update_unit (
   logic [4:0]       stage_valid;
   logic [4:0]       stage_last;
   logic [4:0][7:0]  stage_address;
-  logic [2:0][3:0]  stage_weight;
-  logic [2:0][31:0] stage_result;
+  logic [1:0][3:0]  stage_weight;
+  logic [1:0]       stage_pointer;
+  logic [1:0][1:0]  stage_lane;
+  logic [31:0]      result_2;
+  logic [4:0]       result_factor_2;
+  logic [3:0]       old_factor_2;
   logic [7:0]       issue_address;
   logic [3:0]       issue_weight;
 
@@ -211,8 +215,22 @@ module update_unit (
   always_ff @(posedge unit_clock) begin
     stage_last <= {stage_last[3:0], buffer_last[read_pointer] && remaining_lanes == 4'd0};
     stage_address <= {stage_address[3:0], issue_address};
-    stage_weight <= {stage_weight[1:0], issue_weight};
-    stage_result <= {stage_result[1:0], buffer_data[read_pointer][lane]};
+    stage_weight <= {stage_weight[0], issue_weight};
+    stage_pointer <= {stage_pointer[0], read_pointer};
+    stage_lane <= {stage_lane[0], lane};
+  end
+
+  // The result is read from its buffer two cycles after the issue, when the
+  // buffer may already be released. An unload refills it at the earliest six
+  // cycles after the release, so the word is still there.
+  logic [3:0][31:0] issued_data;
+
+  assign issued_data = buffer_data[stage_pointer[1]];
+
+  always_ff @(posedge unit_clock) begin
+    result_2 <= issued_data[stage_lane[1]];
+    result_factor_2 <= {1'b0, stage_weight[1]} + 5'd1;
+    old_factor_2 <= ~stage_weight[1];
   end
 
   // new = (result * (weight + 1) + old * (15 - weight) + 8) >>> 4
@@ -220,24 +238,24 @@ module update_unit (
   logic [47:0] blend_imag;
   logic [47:0] blend_real_held;
   logic [47:0] blend_imag_held;
-  logic [23:0] total_real;
-  logic [23:0] total_imag;
+  logic [15:0] total_real;
+  logic [15:0] total_imag;
   logic [31:0] blended;
 
-  assign blend_real = carry_save_blend(stage_result[2][15:0], est_b_read_data[15:0], stage_weight[2]);
-  assign blend_imag = carry_save_blend(stage_result[2][31:16], est_b_read_data[31:16], stage_weight[2]);
+  assign blend_real = carry_save_blend(result_2[15:0], estimate_read_data[15:0], result_factor_2, old_factor_2);
+  assign blend_imag = carry_save_blend(result_2[31:16], estimate_read_data[31:16], result_factor_2, old_factor_2);
 
   always_ff @(posedge unit_clock) begin
     blend_real_held <= blend_real;
     blend_imag_held <= blend_imag;
   end
 
-  assign total_real = fast_add(blend_real_held[23:0], blend_real_held[47:24]);
-  assign total_imag = fast_add(blend_imag_held[23:0], blend_imag_held[47:24]);
+  assign total_real = 16'(fast_add(blend_real_held[23:0], blend_real_held[47:24]) >> 4);
+  assign total_imag = 16'(fast_add(blend_imag_held[23:0], blend_imag_held[47:24]) >> 4);
 
   // the blend lies between the old value and the result, so it cannot overflow
   always_ff @(posedge unit_clock) begin
-    blended <= {total_imag[19:4], total_real[19:4]};
+    blended <= {total_imag, total_real};
   end
 
   // estimate port B
@@ -245,23 +263,23 @@ module update_unit (
 
   always_ff @(posedge unit_clock or negedge rst_n) begin
     if (!rst_n) begin
-      est_b_en <= 1'b0;
-      est_b_write <= 1'b0;
+      estimate_en <= 1'b0;
+      estimate_write <= 1'b0;
       write_last <= 1'b0;
       update_done <= 1'b0;
     end else begin
-      est_b_en <= (issue && !buffer_training[read_pointer]) || stage_valid[4];
-      est_b_write <= stage_valid[4];
+      estimate_en <= (issue && !buffer_training[read_pointer]) || stage_valid[4];
+      estimate_write <= stage_valid[4];
       write_last <= stage_valid[4] && stage_last[4];
       update_done <= write_last;
     end
   end
 
   always_ff @(posedge unit_clock) begin
-    est_b_address <= stage_valid[4] ? stage_address[4] : issue_address;
-    est_b_write_data <= blended;
+    estimate_address <= stage_valid[4] ? stage_address[4] : issue_address;
+    estimate_write_data <= blended;
     if (write_last) begin
-      update_done_context <= est_b_address[7:6];
+      update_done_context <= estimate_address[7:6];
     end
   end
 
@@ -277,6 +295,6 @@ module update_unit (
     end
   end
 
-  assign clock_enable = unload_request | unload_valid | (|buffer_full) | (reserved != 2'd0) | (|stage_valid) | est_b_en | write_last | update_done | ~rst_n;
+  assign clock_enable = unload_request | unload_valid | (|buffer_full) | (reserved != 2'd0) | (|stage_valid) | estimate_en | write_last | update_done | ~rst_n;
 
 endmodule
