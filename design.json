@@ -46,7 +46,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=status",
-      "+test=random +pace=3 +ready=random +seed=5"
+      "+test=random +pace=3 +ready=random +seed=5",
+      "+test=directed",
+      "+test=core_reset +test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -165,8 +165,73 @@ The cycle column is an estimate from a simple timing sketch in ``make_cases.py``
      - 3,087
      - 16,400
      - 16 rounds of four contexts with random interleaving, settings changed between rounds, register reads, channel switches at training symbols and occasional malformed symbols. The testbench adds random pacing (plusarg).
+   * - ``directed``
+     - 5,179
+     - 4,321
+     - 37,000
+     - The cases of the second review (see below), last bins that are marked while a load batch is open, 263 rejected one-bin symbols that hold the age of bin 1 at 255, and symbols whose bins lie within 15 of a decision boundary of the demapper with ``llr_shift`` 0 and 1. Full-scale training and 64-QAM data decided as the inner point then drive the estimate of one context to +32767 and of another to -32768, which saturates the LS value and the forward-transform sums.
+   * - ``core_reset`` with ``+test_mode``
+     - 2,356
+     - 1,732
+     - 11,000
+     - The ``core_reset`` case with ``test_mode`` high throughout, so that both resets reach the registers through the bypass of the synchronizers.
 
 In ``apb_reset`` the reset is held long enough for the core to finish every accepted symbol with its old copy. The interface leaves the LLRs of a symbol undefined when its context is disabled while the symbol is in flight, and an APB reset disables every context. The only symbol open across the reset belongs to context 3, which is not locked, so its LLRs are zero under either outcome.
+
+Second review cases
+-------------------
+
+Each case of the second review (Design review, section "Second review") is shown by bit-true LLR comparison in a bench run. The script sections of ``directed`` start with a comment that names the case. The last column gives what a design with the fault would change, counted by running the same script through a copy of the model with the fault built in, or by a faulty copy of the RTL in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - Case
+     - Runs
+     - What a faulty design would show
+   * - S1
+     - ``directed``, flat noiseless channel with ``trunc_length`` 16, then 16-QAM points of magnitude 3+3j on bins 1, 26, 38 and 63
+     - ``make_cases.py`` refuses the case unless bin 26 is decided as the sent corner with a weakest LLR of at least 4, so the RTL shows the same decision through the comparison.
+   * - S2
+     - ``latency``, and ``directed`` with one context, bins in every cycle and a channel that turns by 0.05 rad in every symbol with weight 15
+     - Demapped with the estimate from before the previous update, all 312 beats of the ``directed`` section change. A scheduler that sets the flag only when the last load batch leaves the gate fails every run at the first data symbol.
+   * - S3
+     - ``directed``, a training symbol without bin 50 and one with an unoccupied bin 30, each from another channel, between data symbols of a locked context, and ``malformed``
+     - A rejected training symbol that writes its null words changes 148 of the 832 beats that follow in the section (122 if it writes zeros).
+   * - S4
+     - ``directed``, 20 rounds of one-bin symbols on all four contexts and 263 on one context, and 40 in ``malformed``
+     - A scheduler that frees the slot when the last bin issues, without the hold, fails the ``u_reliability`` collision assertion in ``directed`` and ``malformed``.
+   * - S5
+     - ``directed``, a write to ``CONTEXT3`` ten bins into a symbol that is queued behind the update of the one before, and ``config``
+     - Settings taken when a bin issues, not when its first bin is accepted, change 94 of the 260 beats of the section and fail ``directed``, ``config``, ``modulations`` and ``random``.
+   * - S6
+     - ``directed``, a write of ``trunc_length`` 15 or 16 one to two ``pclk`` cycles after a core reset ends, three times, and twice with the first training bin accepted before the write
+     - The channel has a strong tap at delay 15. Every other ``trunc_length`` from 0 to 32, 64 or 127 changes at least 70 beats after each of the five training symbols.
+
+A simulation without delays cannot tear the held word, so S6 shows the values that arrive, and the crossing itself rests on the request and acknowledge protocol. The model refuses a first bin within 60 cycles of a write, so the training symbols of S6 either follow the write by 60 cycles or have their first bin accepted before it.
+
+Mutants
+-------
+
+The mutant check of signoff (default seed, twelve runs) caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic. The survivors below change no output that the interface defines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Why no run can catch it
+   * - ``update_unit``: ``phase`` inverted in ``issue``
+     - Reads and writes of port B keep opposite phases, so the update only moves by one cycle.
+   * - ``bin_input``: ``slot_config`` never reset
+     - A slot's settings are written with its first bin, before any issue reads them.
+   * - ``reliability_gate``: bit 4 of ``product_imag_low`` stuck at 1
+     - Bits 0 to 5 of the sum are those of the low product, so setting bit 4 sets a bit below the shift by 8 without a carry.
+   * - ``demap_scheduler``: ``current_context[0]`` held at 0 while nothing issues
+     - Only the choice among waiting contexts changes, and the order between contexts is free at the output.
+   * - ``soft_demapper``: ``pipeline_busy`` stuck at 1
+     - The demapper's clock gate stays open, which costs power only.
 
 Model tests
 -----------

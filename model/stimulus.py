@@ -3,7 +3,7 @@ import random
 
 from channel_tracker_model import (
     BINS, GRID_UNIT, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, QAM16_LEVEL,
-    QAM64_LEVEL, TRAINING_SIGN, USED_LLRS,
+    QAM64_LEVEL, THRESHOLD_GAIN, TRAINING_SIGN, USED_LLRS,
 )
 
 # peak of one part of a constellation point, in grid units
@@ -72,6 +72,11 @@ def flat_channel():
     return Channel([(0, 1.0 + 0.0j)])
 
 
+def rotated_channel(channel, radians):
+    turn = complex(math.cos(radians), math.sin(radians))
+    return Channel([(delay, gain * turn) for delay, gain in channel.taps])
+
+
 def point_from_bits(bits, modulation):
     if modulation == MOD_BPSK:
         return (2 * bits[0] - 1, 0)
@@ -101,15 +106,98 @@ def training_symbol(generator, channel, snr_db):
     return [(k, received(generator, channel, k, TRAINING_SIGN[k], snr_db)) for k in OCCUPIED]
 
 
-def data_symbol(generator, channel, modulation, snr_db):
+def data_symbol(generator, channel, modulation, snr_db, fixed=None):
     bins = []
     points = []
     for k in OCCUPIED:
         point = point_from_bits(generator.bits(USED_LLRS[modulation]), modulation)
+        if fixed and k in fixed:
+            point = fixed[k]
         x = complex(*point) * GRID_UNIT[modulation]
         bins.append((k, received(generator, channel, k, x, snr_db)))
         points.append(point)
     return bins, points
+
+
+# bins near the demapper's decision boundaries
+
+def boundary_levels(modulation, threshold):
+    if modulation == MOD_QAM16:
+        return [0, threshold]
+    if modulation == MOD_QAM64:
+        return [0, threshold, 2 * threshold, 3 * threshold]
+    return [0]
+
+
+def solve_part(first, second, target, guess):
+    """Integers (a, b) near guess, within 12 bits, with first a + second b close to target."""
+    swap = abs(second) > abs(first)
+    if swap:
+        first, second = second, first
+        guess = (guess[1], guess[0])
+    best = None
+    for step in range(4000):
+        other = guess[1] + (step + 1) // 2 * (1 if step % 2 else -1)
+        if not -2048 <= other <= 2047:
+            continue
+        value = math.floor((target - second * other) / first + 0.5)
+        if not -2048 <= value <= 2047:
+            continue
+        error = abs(first * value + second * other - target)
+        if best is None or error < best[0]:
+            best = (error, value, other)
+        if error <= 2:
+            break
+    _, value, other = best
+    return (other, value) if swap else (value, other)
+
+
+def boundary_symbol(generator, estimate, modulation):
+    """Data bins that put one part of Y conj(Hd) within 15 of a decision boundary."""
+    bins = []
+    for k in OCCUPIED:
+        hd_real, hd_imag = estimate[k][0] >> 4, estimate[k][1] >> 4
+        power = hd_real * hd_real + hd_imag * hd_imag
+        if power == 0:
+            bins.append((k, (generator.below(201) - 100, generator.below(201) - 100)))
+            continue
+        threshold = (power * THRESHOLD_GAIN[modulation]) >> 9
+        level = generator.pick(boundary_levels(modulation, threshold))
+        target = generator.pick([1, -1]) * level + generator.below(31) - 15
+
+        # the other part is free, within the 12-bit range of Y
+        reach = 1900 * math.sqrt(power)
+        other = generator.uniform(-1.0, 1.0) * math.sqrt(max(reach * reach - target * target, 0.0)) / 2
+        imaginary = generator.below(2) == 1
+        z = complex(other, target) if imaginary else complex(target, other)
+        y = z * complex(hd_real, hd_imag) / power
+        guess = (math.floor(y.real + 0.5), math.floor(y.imag + 0.5))
+
+        # zr = Yr Hr + Yq Hq and zi = Yq Hr - Yr Hq
+        if imaginary:
+            y_pair = solve_part(-hd_imag, hd_real, target, guess)
+        else:
+            y_pair = solve_part(hd_real, hd_imag, target, guess)
+        bins.append((k, y_pair))
+    return bins
+
+
+# estimates that grow to the 16-bit limit
+
+def full_scale_training(sign):
+    return [(k, (sign * 2047 * TRAINING_SIGN[k], 0)) for k in OCCUPIED]
+
+
+def inner_point_symbol(estimate):
+    """Largest bins that a 64-QAM context still decides as the inner point 1+1j."""
+    bins = []
+    for k in OCCUPIED:
+        hd_real, hd_imag = estimate[k][0] >> 4, estimate[k][1] >> 4
+        power = hd_real * hd_real + hd_imag * hd_imag
+        threshold = (power * THRESHOLD_GAIN[MOD_QAM64]) >> 9
+        y = complex(0.9 * threshold, 0.9 * threshold) * complex(hd_real, hd_imag) / max(power, 1)
+        bins.append((k, (quantize_part(y.real), quantize_part(y.imag))))
+    return bins
 
 
 def estimate_error(estimate, channel):

@@ -859,6 +859,7 @@ module channel_tracker_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     void'($value$plusargs("pace=%d", pace));
     void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("test_mode")) test_mode = 1'b1;
     if ($test$plusargs("ready=hold")) ready_mode = READY_HOLD;
     else if ($test$plusargs("ready=random")) ready_mode = READY_RANDOM;
     pace_state = xorshift(32'h9e37_79b9 ^ seed);
