@@ -254,6 +254,26 @@ The engine fills the channel between the bank rows. The band above the second ba
 
 The SRAM clock pins are driven from an early branch of the core clock tree, so that they lead the register clock by 0.8 to 0.9 ns at the slow corner. The lead gives the 5.3 ns read more room and covers the macros' input hold, since the approved list has no delay cell.
 
+The lead follows from the 256x32 macro's Liberty tables at the slow corner (``slow_1p08V_125C``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slow corner
+     - Fast corner
+   * - ``A_CLK`` to ``A_DOUT``, 0.8 to 64 fF
+     - 5.25 to 5.39 ns
+     - not binding
+   * - address hold after ``A_CLK``, 8 to 100 ps input slew
+     - 0.76 to 0.85 ns
+     - 0.29 to 0.34 ns
+   * - read path budget: period less uncertainty and 5% derate on the read
+     - 7.142 - 0.21 - 5.66 = 1.27 ns
+     -
+
+Without a lead, 1.27 ns must hold the wire from the macro and the setup of the capturing flop, and every address and control pin needs 0.85 ns of hold, which only a chain of buffers could give, since the approved list has no delay cell. A lead of 0.8 to 0.9 ns raises the read budget to about 2.1 ns and leaves the address pins with a hold margin of 0 to 0.1 ns from the lead alone, so that the clock-to-output of the launching flop (about 0.3 ns) covers the rest. A larger lead would take the same time from the address and write paths into the macro, whose setup is negative (-0.74 ns).
+
 Approved cells
 --------------
 
