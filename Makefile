@@ -1,0 +1,123 @@
+THREADS ?= 4
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export PDK_ROOT FLOW_HOME PYTHON_EXE
+MODEL_PYTHON ?= /usr/bin/python3
+PYTHON ?= $(PYTHON_EXE)
+YOSYS ?= yosys
+OPENROAD ?= openroad
+RTL_FILES ?= rtl/channel_tracker_pkg.sv $(filter-out rtl/channel_tracker_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+KIT_VIEWS = $(foreach corner,$(CORNERS),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib) \
+            $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+            $(wildcard $(SRAM)/lib/RM_IHPSG13_2P_256x*_c2_bm_bist_*.lib $(SRAM)/lef/RM_IHPSG13_2P_256x*_c2_bm_bist.lef)
+LIBRARY = build/approved/library.tcl
+APPROVED_VIEWS = $(LIBRARY) build/approved/sg13g2_approved.lef \
+                 $(foreach corner,$(CORNERS),build/approved/sg13g2_approved_$(corner).lib)
+OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
+PREFIX_ADDERS = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+TIMED = /usr/bin/time -f %e -o
+
+.PHONY: all library synth synth-3units floorplan pdn place check-floorplan check-cells check-cells-bad FORCE
+.DELETE_ON_ERROR:
+
+all: place check-floorplan check-cells
+
+# A stage reruns only when the hash of its inputs changes, since each stamp is
+# rewritten only then. Each stamp is taken after the stages that it hashes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+library: $(LIBRARY)
+
+build/approved/inputs.sha256: FORCE
+	$(call stamp,flow/approved_library.py $(KIT_VIEWS))
+
+$(LIBRARY): build/approved/inputs.sha256
+	$(TIMED) build/approved/seconds $(PYTHON) flow/approved_library.py --out build/approved
+
+synth: build/synth/channel_tracker.v
+
+build/synth/inputs.sha256: $(LIBRARY) FORCE
+	$(call stamp,flow/synth.tcl $(PREFIX_ADDERS) $(RTL_FILES) $(APPROVED_VIEWS),units 2 $(RTL_FILES))
+
+build/synth/channel_tracker.v: build/synth/inputs.sha256
+	BUTTERFLY_UNITS=2 OUT_DIR=build/synth RTL_FILES="$(RTL_FILES)" \
+	  $(TIMED) build/synth/seconds $(YOSYS) -c flow/synth.tcl > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	@grep -A1 "cells$$" build/synth/stat_without_buffers.txt | head -1
+	@grep "Chip area" build/synth/stat_without_buffers.txt
+
+synth-3units: build/synth_3units/channel_tracker.v
+
+build/synth_3units/inputs.sha256: $(LIBRARY) FORCE
+	$(call stamp,flow/synth.tcl $(PREFIX_ADDERS) $(RTL_FILES) $(APPROVED_VIEWS),units 3 $(RTL_FILES))
+
+build/synth_3units/channel_tracker.v: build/synth_3units/inputs.sha256
+	BUTTERFLY_UNITS=3 OUT_DIR=build/synth_3units RTL_FILES="$(RTL_FILES)" \
+	  $(YOSYS) -c flow/synth.tcl > build/synth_3units/synth.log 2>&1 || { tail -20 build/synth_3units/synth.log; exit 1; }
+	@grep -A1 "cells$$" build/synth_3units/stat_without_buffers.txt | head -1
+	@grep "Chip area" build/synth_3units/stat_without_buffers.txt
+
+floorplan: build/floorplan/floorplan.odb
+
+build/floorplan/inputs.sha256: build/synth/channel_tracker.v FORCE
+	$(call stamp,flow/floorplan.tcl flow/check_sdc.tcl constraints/func.sdc build/synth/channel_tracker.v $(APPROVED_VIEWS))
+
+build/floorplan/floorplan.odb: build/floorplan/inputs.sha256
+	$(TIMED) build/floorplan/seconds $(OPENROAD_RUN) flow/floorplan.tcl > build/floorplan/floorplan.log 2>&1 || { tail -20 build/floorplan/floorplan.log; exit 1; }
+	@grep "^cells\|^core\|^die" build/floorplan/floorplan.log
+
+pdn: build/pdn/pdn.odb
+
+build/pdn/inputs.sha256: build/floorplan/floorplan.odb FORCE
+	$(call stamp,flow/pdn.tcl build/floorplan/floorplan.odb)
+
+build/pdn/pdn.odb: build/pdn/inputs.sha256
+	$(TIMED) build/pdn/seconds $(OPENROAD_RUN) flow/pdn.tcl > build/pdn/pdn.log 2>&1 || { tail -20 build/pdn/pdn.log; exit 1; }
+
+place: build/place/place.odb
+
+build/place/inputs.sha256: build/pdn/pdn.odb FORCE
+	$(call stamp,flow/place.tcl flow/check_sdc.tcl constraints/func.sdc build/pdn/pdn.odb $(APPROVED_VIEWS))
+
+build/place/place.odb: build/place/inputs.sha256
+	QT_QPA_PLATFORM=offscreen $(TIMED) build/place/seconds $(OPENROAD_RUN) flow/place.tcl > build/place/place.log 2>&1 || { tail -20 build/place/place.log; exit 1; }
+	@cat build/place/summary.txt
+
+check-floorplan: build/place/place.odb
+	$(OPENROAD) -python -no_init -exit flow/check_floorplan.py build/place/place.odb
+
+check-cells: build/synth/channel_tracker.v build/place/place.odb
+	$(PYTHON) flow/check_cells.py build/synth/channel_tracker.v build/place/channel_tracker.v
+
+# The bad netlist holds one removed cell (sg13g2_nand4_1), which the check must
+# name and fail on.
+check-cells-bad:
+	@mkdir -p build/tests
+	@if $(PYTHON) flow/check_cells.py tests/cases/check_cells/removed_cell.v > build/tests/check_cells_bad.log; then \
+	  cat build/tests/check_cells_bad.log; echo "check_cells passed a netlist with a removed cell"; exit 1; fi
+	@grep "u_all is sg13g2_nand4_1, which is not approved" build/tests/check_cells_bad.log
+	@echo "check_cells failed on the removed cell, as it must"
+
+# continuous integration
+# The flow part ends with the early sign-off run on the placed database.
+.PHONY: ci test-model function
+ci: test-model function ci-flow
+
+test-model:
+	$(MODEL_PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+function:
+	signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants --out build/ci/function
+
+# stages after placement
+-include flow/back_end.mk
+
+# own checks
+-include flow/checks/checks.mk

@@ -1,0 +1,201 @@
+source build/approved/library.tcl
+source flow/check_sdc.tcl
+file mkdir build/floorplan
+
+# libraries
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $corner_libs($corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# netlist and constraints
+read_verilog build/synth/channel_tracker.v
+link_design channel_tracker
+read_sdc constraints/func.sdc
+check_constraints
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# synthesis buffers
+# ABC leaves about one buffer per logic cell on this kit. They are removed here
+# and repair_design buffers the placed netlist again.
+remove_buffers
+
+# scan enable
+# Every flop leaves synthesis with SCE tied low and SCD on its own Q. SCE goes
+# to scan_en now, so that placement and repair see the enable tree, and SCD is
+# stitched after placement.
+set scan_enable [$block findNet scan_en]
+set flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    continue
+  }
+  set pin [$inst findITerm SCE]
+  $pin disconnect
+  $pin connect $scan_enable
+  incr flops
+}
+puts "scan enable connected to $flops flops"
+
+# size of the block
+# Every tie load gets its own tie cell below, and placement regroups them to
+# eight loads a tie, so ties are counted that way.
+set cell_area 0.0
+set macro_area 0.0
+set tie_extra 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match sg13g2_tie* [$master getName]]} {
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set net [$pin getNet]
+        set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+        set tie_extra [expr {$tie_extra + (ceil($loads / 8.0) - 1) * $area}]
+      }
+    }
+  }
+}
+set cell_area [expr {$cell_area + $tie_extra}]
+
+# The allowance covers the clock tree and timing repair (15% on this kit),
+# hold buffers and the scan enable tree (5%).
+set allowance 0.20
+set utilization 0.56
+set aspect 1.4
+set core_area [expr {($cell_area * (1 + $allowance) + $macro_area) / $utilization}]
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
+set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
+puts [format "cells %.0f um2 (ties %.0f) x %.2f, macros %.0f um2, at %.0f%%: core %.0f um2" \
+  $cell_area $tie_extra [expr {1 + $allowance}] $macro_area [expr {100 * $utilization}] $core_area]
+puts [format "core %.2f x %.2f um" $core_width $core_height]
+
+# outline
+set margin_x [expr {21 * $site_width}]
+set margin_y [expr {3 * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+puts [format "die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
+  [expr {double([[$block getDieArea] dx]) / $dbu}] [expr {double([[$block getDieArea] dy]) / $dbu}] \
+  $core_width $core_height $core_x $core_y]
+
+# tracks
+# The platform's tracks miss the cells' grid, so Metal1 to Metal5 get the
+# cells' own pitches.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# macros
+# Bank rows sit at the south edge and 235 um above it, the north row at the
+# top edge, and u_reliability above u_bank3 with its pins toward the gate.
+# The halo is 40 um at the sides, where it also takes the 40 um strip between
+# each macro and the core edge, and 20 um above and below.
+set halo 20.0
+set side_halo 40.0
+set wide_width 702.83
+set narrow_width 419.95
+set macro_height 136.97
+set edge 40.0
+set channel 235.0
+set west [expr {$core_x + $edge}]
+set east [expr {$core_x + $core_width - $edge - $wide_width}]
+set bank_row [expr {$core_y + $row_height * ceil(($macro_height + $channel) / $row_height)}]
+set north [expr {$core_y + $core_height - $macro_height}]
+set reliability_x [expr {$core_x + $core_width - $edge - $narrow_width}]
+set reliability_y [expr {$bank_row + $macro_height + 2 * $halo}]
+set places [dict create \
+  u_bank0 [list $west $core_y MX] \
+  u_bank1 [list $east $core_y MX] \
+  u_bank2 [list $west $bank_row R0] \
+  u_bank3 [list $east $bank_row R0] \
+  u_symbol_buffer [list $west $north R0] \
+  u_estimate [list $east $north R0] \
+  u_reliability [list $reliability_x $reliability_y MX]]
+set gap [expr {$east - $west - $wide_width}]
+if {$gap < 2 * $side_halo + 100} {
+  error [format "the core is %.0f um wide, which leaves %.0f um between the bank columns" $core_width $gap]
+}
+if {$reliability_y + $macro_height + 2 * $halo + 100 > $north} {
+  error "the logic band has no room for u_reliability"
+}
+
+set side [expr {round($side_halo * $dbu)}]
+set end [expr {round($halo * $dbu)}]
+set placed {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {![regexp {(u_\w+)\.u_macro$} [$inst getName] -> unit] || ![dict exists $places $unit]} {
+    error "macro [$inst getName] has no place in the floorplan"
+  }
+  lassign [dict get $places $unit] x y orientation
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  $inst setHalo $side $end $side $end 0
+  lappend placed $unit
+}
+if {[llength $placed] != [dict size $places]} {
+  error "placed [lsort $placed], expected [lsort [dict keys $places]]"
+}
+
+# rows
+cut_rows -halo_width_x $side_halo -halo_width_y $halo
+
+# channels
+# The gap between u_bank2 and u_bank3 carries the load and unload nets to the
+# engine, and the gap between the north macros the north pins. Both stay free
+# of logic under soft blockages.
+set gap_left [expr {$west + $wide_width + $side_halo}]
+set gap_right [expr {$east - $side_halo}]
+create_blockage -soft -region [list $gap_left [expr {$bank_row - $halo}] $gap_right [expr {$bank_row + $macro_height + $halo}]]
+create_blockage -soft -region [list $gap_left [expr {$north - $halo}] $gap_right [expr {$core_y + $core_height}]]
+
+# pins
+# Bins and LLRs enter the logic band from the west and east. Clocks, resets, APB
+# and scan come down the gap between the north macros, with clk in its centre.
+set band_bottom [expr {$bank_row + $macro_height + $halo}]
+set band_top [expr {$north - $halo}]
+set die_top [expr {$core_y + $core_height + $margin_y}]
+set_io_pin_constraint -pin_names [get_ports bin_*] -region left:$band_bottom-$band_top
+set_io_pin_constraint -pin_names [get_ports llr_*] -region right:$band_bottom-$band_top
+set north_pins [get_ports {clk rst_n pclk presetn apb_* test_mode scan_en scan_in* scan_out*}]
+set_io_pin_constraint -pin_names $north_pins -region top:$gap_left-$gap_right
+place_pin -pin_name clk -layer Metal4 -location [list [expr {($gap_left + $gap_right) / 2}] $die_top] -pin_size {0.2 0.8} -force_to_die_boundary
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+
+# ties
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
+repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tielo/L_LO] 0]
+
+# reports
+report_design_area
+write_db build/floorplan/floorplan.odb
+write_verilog build/floorplan/channel_tracker.v
