@@ -92,29 +92,29 @@ Second review
      - Zero null words rotate a training estimate at the band edges by 34 degrees on a flat channel, so a 16-QAM point on bin 26 is decided wrongly with a strong LLR.
      - serious
      - After a training symbol is found well formed, word 0 takes the mean of bins 1 and 63, words 27 to 32 take bin 26 and words 33 to 37 take bin 38, before the inverse transform.
-     - Model test: flat noiseless channel, bins 26 and 38 within a small error of one and the 16-QAM point decided correctly. Known-channel convergence tests.
+     - Bench run ``directed``, script lines 2 to 322: a flat noiseless channel with ``trunc_length`` 16, then 16-QAM points on bins 1, 26, 38 and 63 (3+3j on bin 26). Model tests of the flat channel and of known-channel convergence.
    * - S2
      - An update-pending flag set after the demapper lets bins of the next symbol issue with the old estimate in the cycles between.
      - serious
      - The flag is set in the cycle in which the scheduler issues the symbol's last bin.
-     - Bench run ``latency`` with back-to-back symbols.
+     - Bench run ``latency`` (one context, each symbol waiting for the previous update) and ``directed``, script lines 323 to 693 (one context with bins in every cycle and a channel that turns in every symbol, so every update moves the estimate).
    * - S3
      - A rejected training symbol has already written zeros into the null words, which later data updates then use.
      - serious
      - Null words are written only by the null fill, after the last bin has shown the symbol well formed. Marked bins are never loaded.
-     - Bench run ``malformed`` (a malformed training symbol between good data symbols).
+     - Bench run ``directed``, script lines 694 to 1631 (a training symbol without bin 50 and one with the unoccupied bin 30, each from another channel, between data symbols of a locked context), and ``malformed`` (a malformed training symbol on each context between its data symbols).
    * - S4
      - Back-to-back one-bin symbols make the gate read and write one reliability word in one cycle, and the buffer word has no room for a mark.
      - serious
      - After every last bin the context is held until the gate has written that bin's word. The read side derives the marks again.
-     - Bench run ``malformed`` (a run of one-bin symbols) with the wrapper assertions on.
+     - Bench run ``directed``, script lines 1793 to 2620 (20 rounds of one-bin symbols on all four contexts, then 263 on one context), and ``malformed`` (40 one-bin symbols back to back), with the wrapper collision assertions on.
    * - S5
      - The symbol boundary at which a configuration change applies differs between the input and the demapper while symbols are queued.
      - serious
      - Settings are taken at the acceptance of a symbol's first bin and travel with it. At most two symbols of a context are held.
-     - Bench runs ``config`` and ``random``.
+     - Bench run ``directed``, script lines 2621 to 2885 (a ``CONTEXT3`` write ten bins into a symbol that is queued behind the previous update), and ``config`` (writes of every setting in the middle of symbols).
    * - S6
      - Two configuration copies one ``pclk`` cycle apart can change the held word while the core samples it.
      - serious
      - The held word is reloaded only when the acknowledge has returned, and writes in between are merged into the next copy.
-     - Bench run ``config`` and the ``apb_reset`` run.
+     - Bench run ``directed``, script lines 4462 to the end (a ``trunc_length`` write one to two ``pclk`` cycles after a core reset ends, five times, twice with the first training bin accepted before the write). A simulation without delays cannot tear the held word, so the crossing rests on the request and acknowledge protocol and on the crossings check of sign-off (planned).

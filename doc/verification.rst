@@ -195,10 +195,10 @@ Each case of the second review (Design review, section "Second review") is shown
      - ``make_cases.py`` refuses the case unless bin 26 is decided as the sent corner with a weakest LLR of at least 4, so the RTL shows the same decision through the comparison.
    * - S2
      - ``latency``, and ``directed`` with one context, bins in every cycle and a channel that turns by 0.05 rad in every symbol with weight 15
-     - Demapped with the estimate from before the previous update, all 312 beats of the ``directed`` section change. A scheduler that sets the flag only when the last load batch leaves the gate fails every run at the first data symbol.
+     - Demapped with the estimate from before the previous update, 291 of the 312 beats of the ``directed`` section change, and 299 when the gate also uses that estimate. A scheduler that sets the flag only when the last load batch leaves the gate fails every run at the first data symbol.
    * - S3
      - ``directed``, a training symbol without bin 50 and one with an unoccupied bin 30, each from another channel, between data symbols of a locked context, and ``malformed``
-     - A rejected training symbol that writes its null words changes 148 of the 832 beats that follow in the section (122 if it writes zeros).
+     - A rejected training symbol that writes its null words changes 148 of the 832 beats of the section (122 if it writes zeros).
    * - S4
      - ``directed``, 20 rounds of one-bin symbols on all four contexts and 263 on one context, and 40 in ``malformed``
      - A scheduler that frees the slot when the last bin issues, without the hold, fails the ``u_reliability`` collision assertion in ``directed`` and ``malformed``.
@@ -214,24 +214,50 @@ A simulation without delays cannot tear the held word, so S6 shows the values th
 Mutants
 -------
 
-The mutant check of signoff (default seed, twelve runs) caught 27 of 30 mutants drawn over all modules and 18 of 20 in control logic. The survivors below change no output that the interface defines.
+The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants drawn over all modules and 18 of 20 in control logic. Three further mutants were proved to change no output and two were set aside by the rule for RAM pins and scan mode. The four survivors below were each run through all twelve runs and compared with the unmutated design. None of them changes an LLR, a register read or a figure beyond its limit, so no check of the specification can catch them, and they stay listed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 40 38
 
    * - Survivor
-     - Why no run can catch it
+     - What it changes
+     - Why no run catches it
    * - ``update_unit``: ``phase`` inverted in ``issue``
-     - Reads and writes of port B keep opposite phases, so the update only moves by one cycle.
+     - Port B still reads and writes on opposite phases, so every update only starts one cycle later or earlier. ``update_latency`` falls from 357 to 356 cycles, and ``directed`` ends 3 cycles sooner.
+     - The interface bounds the update latency but fixes no cycle count. A check of the exact count would have no reference outside the RTL and would fail on any harmless retiming.
    * - ``bin_input``: ``slot_config`` never reset
-     - A slot's settings are written with its first bin, before any issue reads them.
-   * - ``reliability_gate``: bit 4 of ``product_imag_low`` stuck at 1
-     - Bits 0 to 5 of the sum are those of the low product, so setting bit 4 sets a bit below the shift by 8 without a carry.
-   * - ``demap_scheduler``: ``current_context[0]`` held at 0 while nothing issues
-     - Only the choice among waiting contexts changes, and the order between contexts is free at the output.
+     - Nothing in any run, down to the cycle.
+     - A slot's settings are written when its first bin is queued, one cycle before the slot can issue, and only the oldest valid slot is read. The reset value never reaches an output.
+   * - ``demap_scheduler``: ``current_context[0]`` forced to 0 in cycles without an issue
+     - After an idle cycle the scheduler may pick another waiting context. The LLRs and both figures are unchanged, and the run lengths move by up to 182 cycles either way.
+     - The order between contexts is free at the LLR output (Channel tracker interface, section "Ordering and collisions").
    * - ``soft_demapper``: ``pipeline_busy`` stuck at 1
-     - The demapper's clock gate stays open, which costs power only.
+     - The clock gate of the demapper path never closes. Every run is unchanged, down to the cycle.
+     - The specification states this gate as power behaviour only (Channel tracker specification, section "Clocks, resets and modes"), and the gate and the LLR output act only on valid bins. Only a probe of the gate's enable could see it, and sign-off does not allow the bench to reach inside the design.
+
+Coverage
+--------
+
+The coverage check of sign-off over the twelve runs reached 1,424 of 1,430 lines (99.6%) and 453 of 457 branches (99.1%). No exclusion is in force. The points below were not counted as reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Point
+     - Reason
+   * - ``sram_2p_256x16``, the load of the port B read register
+     - Port B of ``u_reliability`` only writes, so no input reaches it. This is the one point that an exclusion could name.
+   * - ``engine_sequencer``, the ``WAIT`` state held by a pending load batch of the job's own context
+     - A job is requested only after its context's last batch has been accepted, and in no run was that batch still unwritten when the job reached the engine. Whether some input can reach it has not been shown, so it is left counted.
+   * - ``reliability_gate``, the 16-QAM and 64-QAM items of ``ls_factor``
+     - Reached. The model shows accepted bins with every one of the 14 LS factors in ``directed`` alone, but the simulator records no count inside this function.
+
+Gate-level simulation
+---------------------
+
+The gatesim check of sign-off ran the twelve runs on the synthesized netlist, from three random starts and from all ones, and all 48 simulations passed. The bench reaches nothing inside the design, so it runs on a netlist without change. The final netlist and the equivalence check of the final netlist against the synthesized one need the routed database, which did not exist yet, so neither was run.
 
 Model tests
 -----------
