@@ -294,11 +294,11 @@ The units meet on the interfaces below. ``channel_tracker_pkg`` holds the shared
    * - Core configuration
      - ``config_sync`` to core units
      - ``core_config`` (``core_config_t``), ``config_valid``
-     - ``core_config`` changes only in the cycle after a copy. ``config_valid`` rises with the first copy after the core reset.
+     - ``core_config`` changes only two cycles after a copy is seen, and ``config_valid`` rises in the same cycle with the first copy after the core reset. A copy of a held word that the APB reset has marked invalid changes nothing in the core.
    * - Status events
      - core units to ``config_sync``
      - ``status_events`` (``status_events_t``, one-cycle pulses), ``locked[3:0]``
-     - ``config_sync`` keeps the pulses sticky until the next status load.
+     - ``config_sync`` keeps the pulses sticky until the next status load. While the core sees the APB side in reset, it acknowledges a status request without loading, so events raised then stay sticky.
    * - Load batch
      - gate to engine
      - ``load_valid``, ``load_ready``, ``load_context[1:0]``, ``load_word[3:0]`` (location bits [5:2]), ``load_mask[3:0]``, ``load_data[3:0][31:0]``

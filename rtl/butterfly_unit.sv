@@ -5,7 +5,6 @@ module butterfly_unit (
   input  logic        [31:0] upper_word,
   input  logic signed [13:0] cosine,
   input  logic signed [13:0] sine,
-  input  logic signed [13:0] sine_negated,
   output logic        [31:0] sum_word,
   output logic        [31:0] difference_word
 );
@@ -169,19 +168,26 @@ module butterfly_unit (
   logic [16:0] difference_imag;
   logic [20:0] cosine_digits;
   logic [20:0] sine_digits;
-  logic [20:0] sine_negated_digits;
   logic        inverse_first;
 
-  // the forward transform uses the conjugate twiddle
   always_ff @(posedge clk) begin
     sum_first <= sum_next;
     difference_real <= subtract_real;
     difference_imag <= subtract_imag;
     cosine_digits <= booth_digits(cosine);
-    sine_digits <= booth_digits(inverse ? sine : sine_negated);
-    sine_negated_digits <= booth_digits(inverse ? sine_negated : sine);
+    sine_digits <= booth_digits(sine);
     inverse_first <= inverse;
   end
+
+  // The forward transform uses the conjugate twiddle. A Booth digit is negated
+  // by its sign bit alone, so -S needs no encoding of its own.
+  logic [20:0] sign_flip;
+  logic [20:0] twiddle_sine_digits;
+  logic [20:0] twiddle_sine_negated_digits;
+
+  assign sign_flip = {7{3'b100}};
+  assign twiddle_sine_digits = inverse_first ? sine_digits : sine_digits ^ sign_flip;
+  assign twiddle_sine_negated_digits = inverse_first ? sine_digits ^ sign_flip : sine_digits;
 
   // complex product in carry-save form
   logic [31:0] round_constant;
@@ -194,8 +200,8 @@ module butterfly_unit (
 
   always_ff @(posedge clk) begin
     sum_second <= sum_first;
-    product_real <= carry_save_product(difference_real, cosine_digits, difference_imag, sine_negated_digits, round_constant);
-    product_imag <= carry_save_product(difference_real, sine_digits, difference_imag, cosine_digits, round_constant);
+    product_real <= carry_save_product(difference_real, cosine_digits, difference_imag, twiddle_sine_negated_digits, round_constant);
+    product_imag <= carry_save_product(difference_real, twiddle_sine_digits, difference_imag, cosine_digits, round_constant);
     inverse_second <= inverse_first;
   end
 

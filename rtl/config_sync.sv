@@ -31,8 +31,8 @@ module config_sync
   logic           config_request_sync;
   logic           config_ack;
   logic           config_copy;
+  logic           copy_accepted;
   logic           copy_clk;
-  logic           copied_valid;
   logic           copy_request;
 
   logic           status_request;
@@ -42,6 +42,7 @@ module config_sync
 
   logic           status_request_sync;
   logic           status_ack;
+  logic           apb_running;
   logic           status_load;
   status_events_t sticky_events;
 
@@ -88,9 +89,8 @@ module config_sync
     held_config <= register_config;
   end
 
-  // An APB reset drops the request, and the core then copies the old word. The
-  // cleared held_valid marks that copy, so that it never starts a core that
-  // waits for its first copy.
+  // An APB reset drops the request, and the core then copies the word again.
+  // The cleared held_valid marks that copy, which the core ignores.
   always_ff @(posedge held_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
       held_valid <= 1'b0;
@@ -115,9 +115,21 @@ module config_sync
 
   assign config_copy = config_request_sync ^ config_ack;
 
+  // A copy without held_valid may carry a word that the APB reset cut off in
+  // mid-load, so the core keeps its own. held_valid is cleared asynchronously and
+  // is registered before it gates the load, which is safe because the held word
+  // stays put for two pclk edges after the acknowledge.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      copy_accepted <= 1'b0;
+    end else begin
+      copy_accepted <= config_copy & held_valid;
+    end
+  end
+
   clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (config_copy),
+    .enable      (copy_accepted),
     .test_enable (scan_en),
     .gated_clk   (copy_clk)
   );
@@ -125,22 +137,18 @@ module config_sync
   always_ff @(posedge copy_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_config <= '0;
-      copied_valid <= 1'b0;
     end else begin
       core_config <= held_config;
-      copied_valid <= held_valid;
     end
   end
 
   // first copy after the core reset
-  // copied_valid is used one cycle late, to let it settle when an APB reset
-  // clears held_valid during a copy.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       config_valid <= 1'b0;
       copy_request <= 1'b1;
     end else begin
-      if (copied_valid) begin
+      if (copy_accepted) begin
         config_valid <= 1'b1;
         copy_request <= 1'b0;
       end
@@ -181,7 +189,17 @@ module config_sync
     status_ack <= status_request_sync;
   end
 
-  assign status_load = status_request_sync ^ status_ack;
+  // The core would take the request dropped by an APB reset as a request, and
+  // the word it loads would never reach STATUS. It loads only while it sees the
+  // APB side out of reset, so its events stay sticky through the reset.
+  sync_cell u_apb_running_sync (
+    .clk      (clk),
+    .rst_n    (apb_rst_n),
+    .data_in  (1'b1),
+    .data_out (apb_running)
+  );
+
+  assign status_load = (status_request_sync ^ status_ack) & apb_running;
 
   always_ff @(posedge clk) begin
     if (status_load) begin

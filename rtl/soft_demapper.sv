@@ -74,28 +74,26 @@ module soft_demapper
 
   assign demapped_tag = tag_pipe[STAGES-1];
 
-  // modulation of the bin in stages 3, 4 and 6, and its zero flag in stage 8
+  // modulation of the bin in stages 3, 4 and 8, and its zero flag in stage 8
   // (copies of whole stages, since Icarus cannot select a member of an array element)
   // verilator lint_off UNUSEDSIGNAL
   bin_tag_t   tag_3;
   bin_tag_t   tag_4;
   bin_tag_t   tag_5;
-  bin_tag_t   tag_6;
   bin_tag_t   tag_8;
   // verilator lint_on UNUSEDSIGNAL
   logic [1:0] modulation_3;
   logic [1:0] modulation_4;
-  logic [1:0] modulation_6;
+  logic [1:0] modulation_8;
   logic       zero_8;
 
   assign tag_3 = tag_pipe[3];
   assign tag_4 = tag_pipe[4];
   assign tag_5 = tag_pipe[5];
-  assign tag_6 = tag_pipe[6];
   assign tag_8 = tag_pipe[8];
   assign modulation_3 = tag_3.modulation;
   assign modulation_4 = tag_4.modulation;
-  assign modulation_6 = tag_6.modulation;
+  assign modulation_8 = tag_8.modulation;
   assign zero_8 = !tag_8.locked || tag_8.unoccupied;
 
   // shift and scale of the bin's symbol, read in stage 5
@@ -118,15 +116,15 @@ module soft_demapper
 
   // partial products
   // each 12 x 12 product is split at bit 6 of its second factor into two 12 x 6 products, so that a stage holds no
-  // more than one small partial-product tree (products Yr Hr, Yq Hq, Yq Hr, Yr Hq, Hr Hr, Hq Hq)
+  // more than one small partial-product tree (products Yr Hr, Yq Hq, Yq Hr, Yr Hq)
   logic signed [11:0] sample_real;
   logic signed [11:0] sample_imag;
   logic signed [11:0] channel_real;
   logic signed [11:0] channel_imag;
-  logic signed [11:0] factor_first [6];
-  logic signed [11:0] factor_second [6];
-  logic signed [17:0] partial_high [6];
-  logic signed [17:0] partial_low [6];
+  logic signed [11:0] factor_first [4];
+  logic signed [11:0] factor_second [4];
+  logic signed [17:0] partial_high [4];
+  logic signed [17:0] partial_low [4];
 
   assign sample_real = sample_pipe[1][11:0];
   assign sample_imag = sample_pipe[1][23:12];
@@ -134,15 +132,40 @@ module soft_demapper
   assign channel_imag = estimate_read_data[31:20];
 
   always_comb begin
-    factor_first = '{sample_real, sample_imag, sample_imag, sample_real, channel_real, channel_imag};
-    factor_second = '{channel_real, channel_imag, channel_real, channel_imag, channel_real, channel_imag};
+    factor_first = '{sample_real, sample_imag, sample_imag, sample_real};
+    factor_second = '{channel_real, channel_imag, channel_real, channel_imag};
   end
 
   always_ff @(posedge gated_clk) begin
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       partial_high[k] <= factor_first[k] * $signed(factor_second[k][11:6]);
       partial_low[k] <= factor_first[k] * $signed({1'b0, factor_second[k][5:0]});
     end
+  end
+
+  // squares of the channel parts
+  // A negative part x is squared as its complement y = -x - 1, so x^2 = y^2 + 2y + 1,
+  // which needs about half the partial products of a general product.
+  function automatic logic [22:0] square(input logic signed [11:0] value);
+    logic [10:0] folded;
+    logic [22:0] total;
+    folded = value[10:0] ^ {11{value[11]}};
+    total = value[11] ? {11'd0, folded, 1'b1} : 23'd0;
+    for (int i = 0; i < 11; i++) begin
+      total = total + (23'(folded[i]) << (2 * i));
+      for (int j = i + 1; j < 11; j++) begin
+        total = total + (23'(folded[i] & folded[j]) << (i + j + 1));
+      end
+    end
+    return total;
+  endfunction
+
+  logic [22:0] square_real;
+  logic [22:0] square_imag;
+
+  always_ff @(posedge gated_clk) begin
+    square_real <= square(channel_real);
+    square_imag <= square(channel_imag);
   end
 
   // equalizer products and channel power
@@ -157,7 +180,7 @@ module soft_demapper
   always_ff @(posedge gated_clk) begin
     equalized_real[3] <= combine(partial_high[0], partial_low[0]) + combine(partial_high[1], partial_low[1]);
     equalized_imag[3] <= combine(partial_high[2], partial_low[2]) - combine(partial_high[3], partial_low[3]);
-    power <= 24'(combine(partial_high[4], partial_low[4]) + combine(partial_high[5], partial_low[5]));
+    power <= 24'(square_real) + 24'(square_imag);
     for (int s = 4; s <= 6; s++) begin
       equalized_real[s] <= equalized_real[s-1];
       equalized_imag[s] <= equalized_imag[s-1];
@@ -231,11 +254,13 @@ module soft_demapper
     inner_imag <= offset_imag[26] ? 27'(boundary[5]) + offset_imag : 27'(boundary[5]) - offset_imag;
   end
 
-  // selection, shift and saturation of the LLRs
+  // shift and saturation of every candidate LLR
   // A shifted LLR is saturated to 9 bits rather than 12. Since llr_mult is at
   // least 1 whenever it is not 0, any value beyond -256 to 255 is clamped to
-  // -15 or 15 at the end either way, so the result is that of sat12.
-  logic signed [26:0] selected [6];
+  // -15 or 15 at the end either way, so the result is that of sat12. The six
+  // candidates (zr, zi, the outer and the inner LLRs) are scaled before the
+  // modulation places them, which keeps the wide values out of the selection.
+  logic signed [26:0] candidate [6];
   logic        [25:0] overflow_mask;
   logic        [8:0]  window [6];
   logic               overflow [6];
@@ -245,39 +270,22 @@ module soft_demapper
   assign overflow_mask = ~26'((27'd1 << (5'd8 + 5'(shift_6))) - 27'd1);
 
   always_comb begin
+    candidate[0] = 27'(equalized_real[6]);
+    candidate[1] = 27'(equalized_imag[6]);
+    candidate[2] = outer_real[6];
+    candidate[3] = outer_imag[6];
+    candidate[4] = inner_real;
+    candidate[5] = inner_imag;
     for (int k = 0; k < 6; k++) begin
-      selected[k] = '0;
-    end
-    selected[0] = 27'(equalized_real[6]);
-    case (modulation_6)
-      MOD_QPSK: begin
-        selected[1] = 27'(equalized_imag[6]);
-      end
-      MOD_QAM16: begin
-        selected[1] = outer_real[6];
-        selected[2] = 27'(equalized_imag[6]);
-        selected[3] = outer_imag[6];
-      end
-      MOD_QAM64: begin
-        selected[1] = outer_real[6];
-        selected[2] = inner_real;
-        selected[3] = 27'(equalized_imag[6]);
-        selected[4] = outer_imag[6];
-        selected[5] = inner_imag;
-      end
-      default: begin
-      end
-    endcase
-    for (int k = 0; k < 6; k++) begin
-      window[k] = 9'(selected[k] >> shift_6);
-      overflow[k] = |((selected[k][25:0] ^ {26{selected[k][26]}}) & overflow_mask);
+      window[k] = 9'(candidate[k] >> shift_6);
+      overflow[k] = |((candidate[k][25:0] ^ {26{candidate[k][26]}}) & overflow_mask);
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 6; k++) begin
       if (overflow[k]) begin
-        saturated[k] <= selected[k][26] ? -9'sd256 : 9'sd255;
+        saturated[k] <= candidate[k][26] ? -9'sd256 : 9'sd255;
       end else begin
         saturated[k] <= window[k];
       end
@@ -293,27 +301,49 @@ module soft_demapper
     end
   end
 
-  // clamp to 5 bits, zero for unlocked contexts and unoccupied bins
+  // clamp to 5 bits and place by modulation, zero for unlocked contexts and unoccupied bins
   logic signed [11:0] quotient [6];
+  logic signed [4:0]  clamped [6];
   logic signed [4:0]  llr_value [6];
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       quotient[k] = scaled[k][15:4];
+      if (quotient[k] > 12'sd15) begin
+        clamped[k] = 5'sd15;
+      end else if (quotient[k] < -12'sd15) begin
+        clamped[k] = -5'sd15;
+      end else begin
+        clamped[k] = quotient[k][4:0];
+      end
     end
   end
 
   always_ff @(posedge gated_clk) begin
     for (int k = 0; k < 6; k++) begin
-      if (zero_8) begin
-        llr_value[k] <= '0;
-      end else if (quotient[k] > 12'sd15) begin
-        llr_value[k] <= 5'sd15;
-      end else if (quotient[k] < -12'sd15) begin
-        llr_value[k] <= -5'sd15;
-      end else begin
-        llr_value[k] <= quotient[k][4:0];
-      end
+      llr_value[k] <= '0;
+    end
+    if (!zero_8) begin
+      llr_value[0] <= clamped[0];
+      case (modulation_8)
+        MOD_QPSK: begin
+          llr_value[1] <= clamped[1];
+        end
+        MOD_QAM16: begin
+          llr_value[1] <= clamped[2];
+          llr_value[2] <= clamped[1];
+          llr_value[3] <= clamped[3];
+        end
+        MOD_QAM64: begin
+          llr_value[1] <= clamped[2];
+          llr_value[2] <= clamped[4];
+          llr_value[3] <= clamped[1];
+          llr_value[4] <= clamped[3];
+          llr_value[5] <= clamped[5];
+        end
+        default: begin
+        end
+      endcase
     end
   end
 

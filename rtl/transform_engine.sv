@@ -350,14 +350,16 @@ module transform_engine #(
   for (genvar unit = 0; unit < UNITS; unit++) begin : units
     logic signed [13:0] cosine;
     logic signed [13:0] sine;
-    logic signed [13:0] sine_negated;
 
+    // the butterfly negates its Booth digits for -S, so that column of the table is unused
+    /* verilator lint_off PINCONNECTEMPTY */
     twiddle_table u_twiddle (
       .index        (operand_twiddle[unit]),
       .cosine       (cosine),
       .sine         (sine),
-      .sine_negated (sine_negated)
+      .sine_negated ()
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     butterfly_unit u_butterfly (
       .clk             (engine_clock),
@@ -366,7 +368,6 @@ module transform_engine #(
       .upper_word      (operand_data[2 * unit + 1]),
       .cosine          (cosine),
       .sine            (sine),
-      .sine_negated    (sine_negated),
       .sum_word        (sum_word[unit]),
       .difference_word (difference_word[unit])
     );
@@ -410,7 +411,7 @@ module transform_engine #(
         write_data[2 * unit + 1] = difference_word[unit];
       end
     end else if (write_flags.fill) begin
-      write_enable = write_fields.fill_mask;
+      write_enable = PORTS'(write_fields.fill_mask);
       for (int lane = 0; lane < 4; lane++) begin
         write_location[lane] = {write_fields.fill_word, 2'(lane)};
         if (write_fields.fill_word == 4'd0) begin
@@ -424,7 +425,7 @@ module transform_engine #(
     end else if (load_pending) begin
       load_written = 1'b1;
       write_context = pending_context;
-      write_enable = pending_mask;
+      write_enable = PORTS'(pending_mask);
       for (int lane = 0; lane < 4; lane++) begin
         write_location[lane] = {pending_word, 2'(lane)};
         write_data[lane] = pending_data[lane];
