@@ -49,7 +49,7 @@ First review
      - Two status events inside one ``pclk`` period are lost or torn by a toggle.
      - serious
      - Status crosses on request and acknowledge, and events stay sticky in the core until a status load.
-     - Bench run ``status``.
+     - Bench runs ``status`` and ``apb_reset`` (error events raised in the first ``clk`` cycles of an APB reset are read after the release).
    * - R8
      - A repeated bin makes the gate read and write one reliability word in one cycle, and an unoccupied bin reads a word never written.
      - minor

@@ -47,13 +47,15 @@ Where the specification leaves a choice, the model reads it as below. A bench ru
    * - ``locked_event``
      - The specification does not say whether a training update of a context that is already locked raises the event again. The model tracks both readings, and a ``STATUS`` read masks every ``locked_event`` bit on which they differ.
    * - Lock after a disable
-     - The lock is cleared when the core copy shows the context disabled, and a later enable does not restore it. The context needs a well-formed training symbol to lock again. An APB reset acts as a disable of every context.
+     - The lock is cleared when the core copy shows the context disabled, and a later enable does not restore it. The context needs a well-formed training symbol to lock again. An APB reset acts as a disable of every context once the first copy after its release has arrived.
+   * - Settings during an APB reset
+     - The core keeps its copy while ``presetn`` is asserted, so a symbol whose first bin is accepted then takes the settings written before the reset. Every symbol accepted during the reset must have passed its update before the release, because the copy that follows disables every context.
    * - Symbols of a disabled context
      - Every bin is dropped, including the bins that follow an enable written in the middle of that symbol. The runs send no malformed symbol to a disabled context, because the specification does not say whether it sets ``ERROR``.
    * - Core reset
      - Every open symbol is discarded, the next beat of each context starts a new symbol, and every context is unlocked. The estimate, region and reliability contents are not used again before a well-formed training symbol rewrites them.
    * - Status near a reset
-     - After either reset every ``STATUS`` bit is unknown until it is cleared by a write of 1, because an event held in the core may be lost or delivered after the reset. Reads mask unknown bits.
+     - After either reset every ``STATUS`` bit is unknown until it is cleared by a write of 1, because an event raised before the assertion may be lost or delivered after the release. An event raised after the assertion is kept in the core until a status transfer takes it, so it makes its bit known and set. Reads mask unknown bits.
    * - Null words of a training symbol
      - The fill uses the loaded LS values of bins 1, 26, 38 and 63 (that is, 4Y with the L-LTF sign).
    * - Rejected bins
@@ -87,6 +89,10 @@ Each bench run NAME reads ``tests/cases/NAME/script.txt`` and ``tests/cases/NAME
      - After the previous beat has been accepted, hold ``rst_n`` low for N ``clk`` cycles, then release it.
    * - ``apb_reset N``
      - Hold ``presetn`` low for N ``pclk`` cycles, then release it.
+   * - ``apb_reset_start``
+     - Assert ``presetn`` at the next ``clk`` falling edge and go on with the script, so that a ``bin`` that follows is accepted after the assertion. The script has no APB transfer until ``apb_reset_end``.
+   * - ``apb_reset_end``
+     - Release ``presetn`` at a ``pclk`` falling edge and wait two ``pclk`` cycles.
    * - ``figure_start``, ``figure_end NAME``
      - Measurement window for the figure NAME.
 
@@ -151,10 +157,10 @@ The cycle column is an estimate from a simple timing sketch in ``make_cases.py``
      - 11,000
      - Six register writes, then a core reset in the middle of symbols of every context. Data before training (zero LLRs), training and traffic again, then a second reset right after last bins with updates in flight.
    * - ``apb_reset``
-     - 1,820
-     - 1,456
-     - 10,400
-     - An APB reset held for 1,000 ``pclk`` cycles while the core is busy, a read in the first ``pclk`` cycle after the release, reset values, re-programming, and training and traffic again.
+     - 2,240
+     - 1,876
+     - 13,200
+     - An APB reset held for 1,000 ``pclk`` cycles while the core is busy, a read in the first ``pclk`` cycle after the release, reset values, re-programming, and training and traffic again. A second APB reset is followed at once by a one-bin symbol on each context, so that four ``ERROR`` events are raised in the first ``clk`` cycles of the reset, and by two rounds of data symbols on the old settings. ``STATUS`` must show the four events after the release.
    * - ``status``
      - 1,493
      - 1,285
@@ -176,7 +182,7 @@ The cycle column is an estimate from a simple timing sketch in ``make_cases.py``
      - 11,000
      - The ``core_reset`` case with ``test_mode`` high throughout, so that both resets reach the registers through the bypass of the synchronizers.
 
-In ``apb_reset`` the reset is held long enough for the core to finish every accepted symbol with its old copy. The interface leaves the LLRs of a symbol undefined when its context is disabled while the symbol is in flight, and an APB reset disables every context. The only symbol open across the reset belongs to context 3, which is not locked, so its LLRs are zero under either outcome.
+In ``apb_reset`` the reset is held long enough for the core to finish every accepted symbol with its old copy. The interface leaves the LLRs of a symbol undefined when its context is disabled while the symbol is in flight, and an APB reset disables every context. The only symbol open across the reset belongs to context 3, which is not locked, so its LLRs are zero under either outcome. The second reset is held until every symbol sent during it has been drained and 600 more cycles have passed, which covers the last update.
 
 Second review cases
 -------------------
@@ -214,7 +220,7 @@ A simulation without delays cannot tear the held word, so S6 shows the values th
 Mutants
 -------
 
-The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants drawn over all modules and 18 of 20 in control logic. Three further mutants were proved to change no output and two were set aside by the rule for RAM pins and scan mode. The four survivors below were each run through all twelve runs and compared with the unmutated design. None of them changes an LLR, a register read or a figure beyond its limit, so no check of the specification can catch them, and they stay listed.
+The mutant check of sign-off (default seed, twelve runs) caught 26 of 30 mutants drawn over all modules and 18 of 20 in control logic, against bars of 26 and 14. Two further control mutants were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode. Each survivor below was rebuilt as a faulty copy of the RTL and put through all twelve runs, which all passed. None of them changes a result that the specification fixes, so they stay listed.
 
 .. list-table::
    :header-rows: 1
@@ -229,9 +235,15 @@ The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants
    * - ``bin_input``: ``slot_config`` never reset
      - Nothing in any run, down to the cycle.
      - A slot's settings are written when its first bin is queued, one cycle before the slot can issue, and only the oldest valid slot is read. The reset value never reaches an output.
+   * - ``config_sync``: ``apb_running`` stuck at 1
+     - When the APB reset clears a raised status request, or meets one in flight, the core loads its status word during the reset, and the events held in it never reach ``STATUS``. Nothing changes in the twelve runs, down to the cycle. In a separate script with a one-bin malformed symbol on each context in the four ``clk`` cycles before the assertion, ``STATUS`` read 0 after the release at five of six spacings, where the RTL read 0xF, 0xE or 0xC.
+     - The extra load takes place at the third ``clk`` edge after the assertion. An ``ERROR`` event reaches the status loop three edges after its last bin is accepted, so the event of a bin accepted at the first edge after the assertion arrives one edge after the load, and only events of bins accepted before the assertion are lost. The interface lets a design lose those, and the RTL itself loses some (see "Status near a reset" above). ``apb_reset`` raises four events in the first ``clk`` cycles of a reset and reads them after the release, and it passes with the fault in.
+   * - ``reliability_gate``: ``product_imag_low[4]`` stuck at 1
+     - Nothing at any output.
+     - The LS value is ``((high <<< 6) + low) >>> 8`` of the two partial products, so bits 0 to 5 of the sum are those of the low product. Setting bit 4 when it is clear adds 16 to a sum whose bit 4 is clear, which never carries into bit 8. A check over every 17-bit ``rotated_imag`` and every 12-bit factor found no change in the saturated LS value, and the same check finds changes when bit 6 or 7 is set instead. The bounded proof of sign-off ended undecided, so the mutant counts as a survivor.
    * - ``demap_scheduler``: ``current_context[0]`` forced to 0 in cycles without an issue
-     - After an idle cycle the scheduler may pick another waiting context. The LLRs and both figures are unchanged, and the run lengths move by up to 182 cycles either way.
-     - The order between contexts is free at the LLR output (Channel tracker interface, section "Ordering and collisions").
+     - After an idle cycle the scheduler may pick another waiting context. The LLRs and both figures are unchanged, the run lengths move by up to 182 cycles, and ``core_reset`` drops 199 beats at its resets instead of 181.
+     - The order between contexts is free at the LLR output (Channel tracker interface, section "Ordering and collisions"), and beats that are still on their way at a core reset may be lost.
    * - ``soft_demapper``: ``pipeline_busy`` stuck at 1
      - The clock gate of the demapper path never closes. Every run is unchanged, down to the cycle.
      - The specification states this gate as power behaviour only (Channel tracker specification, section "Clocks, resets and modes"), and the gate and the LLR output act only on valid bins. Only a probe of the gate's enable could see it, and sign-off does not allow the bench to reach inside the design.
@@ -239,7 +251,7 @@ The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants
 Coverage
 --------
 
-The coverage check of sign-off over the twelve runs reached 1,424 of 1,430 lines (99.6%) and 453 of 457 branches (99.1%). No exclusion is in force. The points below were not counted as reached.
+The coverage check of sign-off over the twelve runs reached 1,445 of 1,451 lines (99.6%) and 462 of 466 branches (99.1%). No exclusion is in force. The points below were not counted as reached.
 
 .. list-table::
    :header-rows: 1
@@ -312,10 +324,13 @@ Model tests
    * - Core reset after training
      - unlocked, every ``STATUS`` bit unknown, next data symbol gives zero LLRs
      - passed
+   * - APB reset after training, with a malformed and a well-formed data symbol during it
+     - register access refused during the reset, LLRs and update on the old settings, ``ERROR`` of the context known and set after the release, every other bit unknown, context disabled and unlocked
+     - passed
    * - Case files against a fresh run of ``make_cases.py``, and each script replayed through the model
      - identical, every read matches
      - passed
 
 Edge-copied null words also converge on most channels well below the bound (-30 dB to -41 dB after 48 symbols), while zero-loaded ones settle at the bias of the band edges. One channel (seed 8, a deep fade near bin 26) reaches only -24.4 dB after 48 symbols, which sets the margin of the bound.
 
-Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design.
+Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, an APB reset that gives the core the reset values at once or leaves a later event unknown, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design.

@@ -295,14 +295,17 @@ class ChannelTrackerModel:
         self.status_locked_first = 0
         self.status_unknown = 0
 
+        # the core's configuration copy while the APB side is held in reset
+        self.core_copy = None
         self.cycles_since_write = None
 
     # settings
 
     def settings(self, context):
-        enable = self.registers[ADDRESS_ENABLE]
-        update = self.registers[ADDRESS_UPDATE]
-        word = self.registers[ADDRESS_CONTEXT + 4 * context]
+        registers = self.registers if self.core_copy is None else self.core_copy
+        enable = registers[ADDRESS_ENABLE]
+        update = registers[ADDRESS_UPDATE]
+        word = registers[ADDRESS_CONTEXT + 4 * context]
         return SymbolSettings(
             enabled=bool(enable >> context & 1),
             modulation=word & 3,
@@ -323,6 +326,8 @@ class ChannelTrackerModel:
     # script commands
 
     def write(self, address, data):
+        if self.core_copy is not None:
+            raise ScriptError("register write while the APB side is in reset")
         address &= 0xFFC
         if address == ADDRESS_STATUS:
             clear = data & 0xFFF
@@ -342,6 +347,8 @@ class ChannelTrackerModel:
 
     def read(self, address):
         """Return (value, known bits), or None for an access that errors."""
+        if self.core_copy is not None:
+            raise ScriptError("register read while the APB side is in reset")
         address &= 0xFFC
         if address in WRITE_MASK:
             return self.registers[address], 0xFFFFFFFF
@@ -377,14 +384,31 @@ class ChannelTrackerModel:
         self.status_unknown = 0xFFF
 
     def apb_reset(self, cycles):
+        self.apb_reset_start()
+        self.apb_reset_end()
+
+    def apb_reset_start(self):
+        if self.core_copy is not None:
+            raise ScriptError("APB reset started twice")
+        self.core_copy = self.registers
         self.registers = dict(RESET_VALUE)
-        self._apply_enable()
         self.status_error = 0
         self.status_stale = 0
         self.status_locked_any = 0
         self.status_locked_first = 0
         self.status_unknown = 0xFFF
+
+    def apb_reset_end(self):
+        """The core keeps its copy until the first copy after the release."""
+        if self.core_copy is None:
+            raise ScriptError("APB reset ended without a start")
+        self.core_copy = None
+        self._apply_enable()
         self.cycles_since_write = 0
+
+    def _raise_event(self, bit):
+        # an event raised after a reset is delivered, whatever the bit held before
+        self.status_unknown &= ~bit
 
     def bin(self, context, index, training, last, i, q):
         if not (0 <= context < CONTEXTS and 0 <= index < BINS):
@@ -447,6 +471,7 @@ class ChannelTrackerModel:
         state.age[index] = age
         if settings.stale_limit != 0 and age == settings.stale_limit:
             self.status_stale |= 1 << context
+            self._raise_event(1 << (4 + context))
         symbol.loads[index] = value
 
     def _close(self, context, state, symbol):
@@ -457,6 +482,7 @@ class ChannelTrackerModel:
         )
         if not well_formed:
             self.status_error |= 1 << context
+            self._raise_event(1 << context)
             return
         if symbol.training or symbol.locked:
             self._update(context, state, symbol)
@@ -486,6 +512,7 @@ class ChannelTrackerModel:
             if not state.locked:
                 self.status_locked_first |= 1 << context
             self.status_locked_any |= 1 << context
+            self._raise_event(1 << (8 + context))
             state.locked = True
         self.updates.append((context, bool(symbol.training), list(state.estimate)))
 
@@ -519,6 +546,10 @@ class ChannelTrackerModel:
                 self.core_reset(int(arguments[0]))
             elif command == "apb_reset":
                 self.apb_reset(int(arguments[0]))
+            elif command == "apb_reset_start":
+                self.apb_reset_start()
+            elif command == "apb_reset_end":
+                self.apb_reset_end()
             elif command in ("figure_start", "figure_end"):
                 pass
             else:

@@ -68,6 +68,14 @@ class Case:
         self.lines.append(f"apb_reset {cycles}")
         self.model.apb_reset(cycles)
 
+    def apb_reset_start(self):
+        self.lines.append("apb_reset_start")
+        self.model.apb_reset_start()
+
+    def apb_reset_end(self):
+        self.lines.append("apb_reset_end")
+        self.model.apb_reset_end()
+
     def figure_start(self):
         self.lines.append("figure_start")
 
@@ -476,6 +484,23 @@ def run_apb_reset():
     case.settle()
     case.read(ADDRESS_STATUS)
     case.read(ADDRESS_STATUS_LIVE)
+
+    case.comment("error events in the first clk cycles of an APB reset, then traffic on the old copy")
+    case.write(ADDRESS_STATUS, 0xFFF)
+    case.read(ADDRESS_STATUS)
+    case.apb_reset_start()
+    for context in range(4):
+        case.beat(*short(case.data(context), 1)[0])
+    for _ in range(2):
+        case.send(*(case.data(c) for c in range(4)))
+    case.drain()
+    case.wait(600)
+    case.apb_reset_end()
+    case.wait(300)
+    case.read(ADDRESS_STATUS)
+    case.read(ADDRESS_STATUS_LIVE)
+    case.write(ADDRESS_STATUS, 0xFFF)
+    case.read(ADDRESS_STATUS)
     return case
 
 
@@ -775,6 +800,8 @@ def estimate_cycles(lines):
             engine_free = time
         elif command == "apb_reset":
             time += int(fields[1]) * 2.8 + 10
+        elif command == "apb_reset_end":
+            time += 10
     return int(max(time, last_output))
 
 

@@ -8,7 +8,7 @@ import pytest
 import make_cases
 from channel_tracker_model import (
     BINS, GRID_UNIT, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, RECIPROCAL,
-    THRESHOLD_GAIN, TRAINING_SIGN, TWIDDLE_COS, TWIDDLE_SIN, ChannelTrackerModel, bitrev6,
+    THRESHOLD_GAIN, TRAINING_SIGN, TWIDDLE_COS, TWIDDLE_SIN, ChannelTrackerModel, ScriptError, bitrev6,
     context_word, decide, demap, forward_transform, inverse_transform, update_word,
 )
 from stimulus import (
@@ -255,6 +255,27 @@ def test_core_reset_unlocks_every_context():
     send_data(model, channel, generator, MOD_QPSK, 30.0)
     assert len(model.expected) - start == len(OCCUPIED)
     assert all(record[4] == [0] * 6 for record in model.expected[start:])
+
+
+def test_apb_reset_keeps_the_copy_and_later_events():
+    channel = flat_channel()
+    generator = Generator(43)
+    model = trained_model(channel, generator, MOD_QPSK, 30.0)
+    model.write(0x020, 0xFFF)
+    model.apb_reset_start()
+    with pytest.raises(ScriptError):
+        model.read(0x020)
+    bins, _ = data_symbol(generator, channel, MOD_QPSK, 30.0)
+    model.bin(0, bins[0][0], 0, 1, *bins[0][1])
+    start = len(model.expected)
+    send_data(model, channel, generator, MOD_QPSK, 30.0)
+    assert any(record[4] != [0] * 6 for record in model.expected[start:])
+    assert len(model.updates) == 2
+    model.apb_reset_end()
+    value, known = model.read(0x020)
+    assert (value & known & 0xFFF, known & 0xFFF) == (0x001, 0x001)
+    assert model.read(0x024)[0] == 0x0
+    assert model.read(0x000)[0] == 0x0
 
 
 # (5) case files

@@ -11,6 +11,8 @@ module channel_tracker_tb;
     COMMAND_DRAIN,
     COMMAND_CORE_RESET,
     COMMAND_APB_RESET,
+    COMMAND_APB_RESET_START,
+    COMMAND_APB_RESET_END,
     COMMAND_FIGURE_START,
     COMMAND_FIGURE_END
   } command_kind_t;
@@ -277,6 +279,8 @@ module channel_tracker_tb;
           if (values[0] < 0) fields = -1;
         end
         "drain": command.kind = COMMAND_DRAIN;
+        "apb_reset_start": command.kind = COMMAND_APB_RESET_START;
+        "apb_reset_end": command.kind = COMMAND_APB_RESET_END;
         "figure_start": command.kind = COMMAND_FIGURE_START;
         "figure_end": begin
           command.kind = COMMAND_FIGURE_END;
@@ -407,6 +411,7 @@ module channel_tracker_tb;
         COMMAND_WAIT: budget += script[i].count;
         COMMAND_DRAIN: budget += 2 * QUIET_CYCLES + 1000;
         COMMAND_APB_RESET: budget += 3 * script[i].count + 20;
+        COMMAND_APB_RESET_END: budget += 20;
         COMMAND_FIGURE_START: start = i;
         COMMAND_FIGURE_END: begin
           window_start[script[i].figure] = start;
@@ -805,6 +810,18 @@ module channel_tracker_tb;
         align_pclk();
         presetn = 1'b0;
         repeat (command.count) @(negedge pclk);
+        presetn = 1'b1;
+        repeat (2) @(negedge pclk);
+      end
+
+      // asserted at a clk falling edge, so that a bin that follows is accepted after the assertion
+      COMMAND_APB_RESET_START: begin
+        align_clk();
+        presetn = 1'b0;
+      end
+
+      COMMAND_APB_RESET_END: begin
+        align_pclk();
         presetn = 1'b1;
         repeat (2) @(negedge pclk);
       end
