@@ -7,6 +7,7 @@ MODEL_PYTHON ?= /usr/bin/python3
 PYTHON ?= $(PYTHON_EXE)
 YOSYS ?= yosys
 OPENROAD ?= openroad
+SIGNOFF ?= signoff
 RTL_FILES ?= rtl/channel_tracker_pkg.sv $(filter-out rtl/channel_tracker_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -21,7 +22,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 PREFIX_ADDERS = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 TIMED = /usr/bin/time -f %e -o
 
-.PHONY: all library synth synth-3units floorplan pdn place check-floorplan check-cells check-cells-bad FORCE
+.PHONY: all library synth synth-3units floorplan pdn place check-sdc-bad check-floorplan check-floorplan-bad check-cells check-cells-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan check-cells
@@ -67,7 +68,7 @@ build/synth_3units/channel_tracker.v: build/synth_3units/inputs.sha256
 floorplan: build/floorplan/floorplan.odb
 
 build/floorplan/inputs.sha256: build/synth/channel_tracker.v FORCE
-	$(call stamp,flow/floorplan.tcl flow/check_sdc.tcl constraints/func.sdc build/synth/channel_tracker.v $(APPROVED_VIEWS))
+	$(call stamp,flow/floorplan.tcl flow/read_design.tcl flow/check_sdc.tcl constraints/func.sdc build/synth/channel_tracker.v $(APPROVED_VIEWS))
 
 build/floorplan/floorplan.odb: build/floorplan/inputs.sha256
 	$(TIMED) build/floorplan/seconds $(OPENROAD_RUN) flow/floorplan.tcl > build/floorplan/floorplan.log 2>&1 || { tail -20 build/floorplan/floorplan.log; exit 1; }
@@ -84,7 +85,7 @@ build/pdn/pdn.odb: build/pdn/inputs.sha256
 place: build/place/place.odb
 
 build/place/inputs.sha256: build/pdn/pdn.odb FORCE
-	$(call stamp,flow/place.tcl flow/check_sdc.tcl constraints/func.sdc build/pdn/pdn.odb $(APPROVED_VIEWS))
+	$(call stamp,flow/place.tcl flow/read_design.tcl flow/check_sdc.tcl constraints/func.sdc build/pdn/pdn.odb $(APPROVED_VIEWS))
 
 build/place/place.odb: build/place/inputs.sha256
 	QT_QPA_PLATFORM=offscreen $(TIMED) build/place/seconds $(OPENROAD_RUN) flow/place.tcl > build/place/place.log 2>&1 || { tail -20 build/place/place.log; exit 1; }
@@ -92,6 +93,36 @@ build/place/place.odb: build/place/inputs.sha256
 
 check-floorplan: build/place/place.odb
 	$(OPENROAD) -python -no_init -exit flow/check_floorplan.py build/place/place.odb
+
+# Two bad constraint sets, on which check_sdc must stop: the functional one
+# without the llr output delays, which leaves 40 endpoints unconstrained, and
+# the functional one with a false path to a pin that does not exist.
+check-sdc-bad: build/place/place.odb
+	@rm -rf build/tests/sdc_bad
+	@mkdir -p build/tests/sdc_bad/constraints
+	@cp constraints/func.sdc build/tests/sdc_bad/constraints/
+	@patch -s -p1 -d build/tests/sdc_bad < tests/checks/func_sdc_no_llr_delay.patch
+	@if CHECK_SDC=build/tests/sdc_bad/constraints/func.sdc CHECK_DB=build/place/place.odb $(OPENROAD) -no_init -exit \
+	    flow/check_sdc.tcl > build/tests/check_sdc_unconstrained.log 2>&1; then \
+	  cat build/tests/check_sdc_unconstrained.log; echo "check_sdc passed constraints without the llr output delays"; exit 1; fi
+	@grep "There are 40 unconstrained endpoints" build/tests/check_sdc_unconstrained.log
+	@if CHECK_SDC=tests/checks/func_sdc_missing_pin.sdc CHECK_DB=build/place/place.odb $(OPENROAD) -no_init -exit \
+	    flow/check_sdc.tcl > build/tests/check_sdc_missing_pin.log 2>&1; then \
+	  cat build/tests/check_sdc_missing_pin.log; echo "check_sdc passed a constraint on a missing pin"; exit 1; fi
+	@grep "STA-0363.*u_missing/D" build/tests/check_sdc_missing_pin.log
+	@echo "check_sdc failed on the unconstrained outputs and the missing pin, as it must"
+
+# The bad database has u_estimate turned to R180 and u_bank3 moved 30 um into
+# its west halo, which the check must name and fail on.
+check-floorplan-bad: build/place/place.odb
+	@mkdir -p build/tests
+	@$(OPENROAD) -python -no_init -exit tests/checks/floorplan_bad.py build/place/place.odb build/tests/floorplan_bad.odb \
+	  > build/tests/floorplan_bad_make.log 2>&1 || { cat build/tests/floorplan_bad_make.log; exit 1; }
+	@if $(OPENROAD) -python -no_init -exit flow/check_floorplan.py build/tests/floorplan_bad.odb > build/tests/check_floorplan_bad.log 2>&1; then \
+	  cat build/tests/check_floorplan_bad.log; echo "check_floorplan passed a database with a turned and a moved macro"; exit 1; fi
+	@grep "u_estimate.u_macro is R180, planned R0" build/tests/check_floorplan_bad.log
+	@grep "lie in the halo of u_engine.u_bank3.u_macro" build/tests/check_floorplan_bad.log
+	@echo "check_floorplan failed on the turned and the moved macro, as it must"
 
 check-cells: build/synth/channel_tracker.v build/place/place.odb
 	$(PYTHON) flow/check_cells.py build/synth/channel_tracker.v build/place/channel_tracker.v
@@ -106,9 +137,18 @@ check-cells-bad:
 	@echo "check_cells failed on the removed cell, as it must"
 
 # continuous integration
-# The flow part ends with the early sign-off run on the placed database.
-.PHONY: ci test-model function
+# The flow part builds through placement, where a constraint that matches
+# nothing, an unconstrained endpoint or an open supply pin stops its stage,
+# and then runs the floorplan and cell checks, each with its bad case, and the
+# early sign-off run on the placed database.
+.PHONY: ci ci-flow test-model function
 ci: test-model function ci-flow
+
+ci-flow:
+	@mkdir -p build/ci
+	$(TIMED) build/ci/flow_seconds $(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory check-sdc-bad check-floorplan check-floorplan-bad check-cells check-cells-bad
+	$(SIGNOFF) run signoff/channel_tracker.toml --early build/place/place.odb --out build/ci/early
 
 test-model:
 	$(MODEL_PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py

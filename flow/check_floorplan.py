@@ -17,6 +17,7 @@ ORIENTATIONS = {
     "u_symbol_buffer": "R0", "u_estimate": "R0", "u_reliability": "MX",
 }
 CHAINS = {index: "clk" for index in range(7)} | {7: "pclk"}
+BOTTOM_SIGNAL_LAYER = "Metal2"
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYER = "TopMetal1"
 FLOP = "sg13g2_sdfrbpq_1"
@@ -154,9 +155,16 @@ def check_macros(block, dbu):
             sides = [halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()]
             if min(sides) < MIN_HALO * dbu:
                 problems.append(f"{inst.getName()} halo {[side / dbu for side in sides]} um")
+    placed = sorted(macros.values(), key=lambda inst: inst.getName())
+    for index, first in enumerate(placed):
+        for second in placed[index + 1:]:
+            one = first.getBBox()
+            two = second.getBBox()
+            if one.xMin() < two.xMax() and two.xMin() < one.xMax() and one.yMin() < two.yMax() and two.yMin() < one.yMax():
+                problems.append(f"{first.getName()} overlaps {second.getName()}")
     missing = sorted(set(ORIENTATIONS) - set(macros))
     problems += [f"{unit} is missing" for unit in missing]
-    result("macros", problems, f"{len(macros)} macros, orientations as planned, halos of {MIN_HALO:.0f} um or more")
+    result("macros", problems, f"{len(macros)} macros inside the core and apart, orientations as planned, halos of {MIN_HALO:.0f} um or more")
     return macros
 
 
@@ -169,15 +177,16 @@ def check_keepouts(block, dbu, macros):
         if halo is not None:
             boxes.append((inst.getName(), box.xMin() - halo.xMin(), box.yMin() - halo.yMin(),
                           box.xMax() + halo.xMax(), box.yMax() + halo.yMax()))
-    inside = []
+    inside = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         box = inst.getBBox()
         for name, x0, y0, x1, y1 in boxes:
             if box.xMin() < x1 and box.xMax() > x0 and box.yMin() < y1 and box.yMax() > y0:
-                inside.append(f"{inst.getName()} lies in the halo of {name}")
-    problems += inside
+                inside.setdefault(name, []).append(inst.getName())
+    for name, cells in sorted(inside.items()):
+        problems.append(f"{len(cells)} cells lie in the halo of {name}, such as {cells[0]}")
     soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
     for left, right in (("u_bank2", "u_bank3"), ("u_symbol_buffer", "u_estimate")):
         if left not in macros or right not in macros:
@@ -282,9 +291,13 @@ def check_layers(block):
     problems = []
     tech = block.getTech()
     top = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+    bottom = tech.findLayer(BOTTOM_SIGNAL_LAYER).getRoutingLevel()
     highest = block.getMaxRoutingLayer()
+    lowest = block.getMinRoutingLayer()
     if highest != top:
         problems.append(f"the highest routing layer is level {highest}, planned {TOP_SIGNAL_LAYER} ({top})")
+    if lowest != bottom:
+        problems.append(f"the lowest routing layer is level {lowest}, planned {BOTTOM_SIGNAL_LAYER} ({bottom})")
     for net in block.getNets():
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND"):
@@ -307,12 +320,15 @@ def check_layers(block):
             if layer is not None and layer.getRoutingLevel() > top:
                 problems.append(f"{net.getName()} is routed on {layer.getName()}")
                 break
-    settings = (FLOW / "floorplan.tcl").read_text() + (FLOW / "place.tcl").read_text()
-    for setting in re.findall(r"set_routing_layers\s+(.*)", settings):
+    settings = "".join((FLOW / name).read_text() for name in ("read_design.tcl", "floorplan.tcl", "place.tcl"))
+    found = re.findall(r"set_routing_layers\s+(.*)", settings)
+    if not found:
+        problems.append("the flow sets no routing layers")
+    for setting in found:
         for low, high in re.findall(r"(\w+)-(\w+)", setting):
-            if tech.findLayer(high) is None or tech.findLayer(high).getRoutingLevel() > top:
-                problems.append(f"the flow routes up to {high}: {setting.strip()}")
-    result("layers", problems, f"signals up to {TOP_SIGNAL_LAYER}, supply pins on {SUPPLY_LAYER}, nothing on TopMetal2")
+            if (low, high) != (BOTTOM_SIGNAL_LAYER, TOP_SIGNAL_LAYER):
+                problems.append(f"the flow routes on {low} to {high}: {setting.strip()}")
+    result("layers", problems, f"signals on {BOTTOM_SIGNAL_LAYER} to {TOP_SIGNAL_LAYER}, supply pins on {SUPPLY_LAYER}, nothing on TopMetal2")
 
 
 def check_settings():

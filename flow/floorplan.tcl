@@ -1,27 +1,11 @@
-source build/approved/library.tcl
 source flow/check_sdc.tcl
 file mkdir build/floorplan
+set design_file build/synth/channel_tracker.v
+source flow/read_design.tcl
 
-# libraries
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-
-# netlist and constraints
-read_verilog build/synth/channel_tracker.v
-link_design channel_tracker
+# constraints
 read_sdc constraints/func.sdc
 check_constraints
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # synthesis buffers
 # ABC leaves about one buffer per logic cell on this kit. They are removed here

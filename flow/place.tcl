@@ -1,30 +1,14 @@
-source build/approved/library.tcl
 source flow/check_sdc.tcl
 file mkdir build/place
 set start [clock seconds]
+set design_file build/pdn/pdn.odb
+source flow/read_design.tcl
 
-# design
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db build/pdn/pdn.odb
+# constraints
 read_sdc constraints/func.sdc
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# parasitics and routing layers
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# routing adjustments
+# The routability-driven placement reads them as well.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
@@ -193,16 +177,33 @@ foreach chain $chains {
 }
 eliminate_dead_logic
 
+# groups of eight by location
+# Points {x y pin} are halved across the longer side of their box, at a multiple
+# of eight, until each part has eight at most, so every group but one is full.
+proc split_groups {points} {
+  if {[llength $points] <= 8} {
+    return [list $points]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {8 * (int(ceil([llength $points] / 8.0)) / 2)}]
+  return [concat [split_groups [lrange $points 0 [expr {$half - 1}]]] [split_groups [lrange $points $half end]]]
+}
+
 # shared ties
-# The floorplan gives every tie load its own tie cell, about 8,100 in all, most
+# The floorplan gives every tie load its own tie cell, about 7,600 in all, most
 # of them on the RESET_B pins of flops without reset. Once the loads are placed
-# they share ties instead, up to eight loads (the Liberty fanout limit) within
-# a 50 um square on each.
+# they share ties instead, eight loads (the Liberty fanout limit) to a tie.
+# Groups within 50 um squares took 1,388 ties. An SRAM's pins are grouped only
+# with pins of the same SRAM: mixed with cells, A_BIST_REN of u_bank2 had a
+# 0.54 ns slew against its 0.38 ns limit.
 proc share_ties {master_name pin_name} {
   set block [ord::get_db_block]
-  set tile [expr {50 * [$block getDbUnitsPerMicron]}]
   set master [[ord::get_db] findMaster $master_name]
-  set groups [dict create]
+  set loads [dict create]
   set removed 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $master_name} {
@@ -217,7 +218,8 @@ proc share_ties {master_name pin_name} {
         continue
       }
       lassign [$pin getAvgXY] found x y
-      dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" [list $x $y $pin]
+      set owner [expr {[[[$pin getInst] getMaster] isBlock] ? [[$pin getInst] getName] : ""}]
+      dict lappend loads $owner [list $x $y $pin]
       $pin disconnect
     }
     odb::dbInst_destroy $inst
@@ -225,27 +227,26 @@ proc share_ties {master_name pin_name} {
     incr removed
   }
 
+  set groups {}
+  dict for {owner points} $loads {
+    lappend groups {*}[split_groups $points]
+  }
   set added 0
-  dict for {tile_index loads} $groups {
-    set loads [lsort -integer -index 0 $loads]
-    for {set first 0} {$first < [llength $loads]} {incr first 8} {
-      set name shared_${master_name}_$added
-      set net [odb::dbNet_create $block $name]
-      set tie [odb::dbInst_create $block $master $name]
-      [$tie findITerm $pin_name] connect $net
-      set sum_x 0
-      set sum_y 0
-      set group [lrange $loads $first [expr {$first + 7}]]
-      foreach load $group {
-        lassign $load x y pin
-        $pin connect $net
-        incr sum_x $x
-        incr sum_y $y
-      }
-      $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $tie setPlacementStatus PLACED
-      incr added
+  foreach group $groups {
+    set net [odb::dbNet_create $block shared_${master_name}_net$added]
+    set tie [odb::dbInst_create $block $master shared_${master_name}_$added]
+    [$tie findITerm $pin_name] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach load $group {
+      lassign $load x y pin
+      $pin connect $net
+      incr sum_x $x
+      incr sum_y $y
     }
+    $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $tie setPlacementStatus PLACED
+    incr added
   }
   puts "$master_name: $removed ties replaced by $added"
 }
@@ -255,12 +256,75 @@ share_ties sg13g2_tielo L_LO
 global_connect
 check_constraints
 
+# reset trees
+# repair_design drove the core reset through eight levels of buf_1 with 1.4 ns
+# slews, which missed recovery by 0.24 ns. Every net with more than eight
+# RESET_B loads, other than a tie net, gets a balanced tree instead. Its loads
+# are grouped by location as above, each group behind a buffer at its centre,
+# and the buffers are grouped the same way up to the driver.
+proc load_points {net} {
+  set points {}
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    set box [[$pin getInst] getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+  }
+  return $points
+}
+
+set reset_buffers 0
+foreach net [$block getNets] {
+  set resets 0
+  set tied 0
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "RESET_B"} {
+      incr resets
+    } elseif {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      set tied 1
+    }
+  }
+  if {$resets <= 8 || $tied} {
+    continue
+  }
+  set levels 0
+  set first $reset_buffers
+  while {[llength [set points [load_points $net]]] > 8} {
+    set master [[ord::get_db] findMaster [expr {$levels == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]]
+    foreach group [split_groups $points] {
+      set output [odb::dbNet_create $block reset_net$reset_buffers]
+      set buffer [odb::dbInst_create $block $master reset_tree$reset_buffers]
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        lassign $point x y pin
+        $pin disconnect
+        $pin connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr reset_buffers
+    }
+    incr levels
+  }
+  puts "reset tree on [$net getName]: $resets RESET_B pins, $levels levels, [expr {$reset_buffers - $first}] buffers"
+}
+
 # electrical repair
 # Repair follows the stitching, so that it also buffers the long nets from the
 # scan ports to the far ends of the chains. scan_en is released from its case
 # analysis here, since repair_design leaves a constant net alone and its 7,668
 # loads would stay on one driver. It is held low again for timing repair,
 # because the enable only switches in shift mode, at 50 ns.
+# Liberty allows slews up to 2.5 ns, which let an a21oi_1 drive 700 um of wire
+# to a flop (1.4 ns, and 0.67 ns of setup at its 1.8 ns slew), and
+# repair_timing never buffers a net with one load. Repair here is to 1.0 ns.
+set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -274,10 +338,71 @@ check_placement
 estimate_parasitics -placement
 
 # timing repair
+# One rebuffer call can string up to 45 buf_1 cells in series at one spot, at
+# 0.1 ns each, on a branch that repair_timing then finds critical and cannot
+# mend. After the first pass every rebuffer cell whose only load is another
+# buffer within 30 um is removed, by name, since remove_buffers without names
+# strips every buffer. The second pass sizes, swaps pins and clones only.
 repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+set chain_limit [expr {30 * $dbu}]
+set chain_links {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads [$pin getInst]
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] ||
+      ![string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x0 y0
+  lassign [[lindex $loads 0] getLocation] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) <= $chain_limit} {
+    lappend chain_links [$inst getName]
+  }
+}
+puts "rebuffer chains: [llength $chain_links] links removed"
+if {[llength $chain_links]} {
+  remove_buffers {*}$chain_links
+}
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering
+
+# electrical clean-up
+# Detailed placement and timing repair leave a few slews over their limits,
+# such as 1.29 ns at an SRAM address pin against its own 0.6 ns.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# supply connections
+# Every cell's supply pins must be on VDD and VSS, and every cell must touch
+# the grid, which check_power_grid reports as an unconnected instance.
+global_connect
+set open_supplies {}
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} &&
+        ([$pin getNet] eq "NULL" || [[$pin getNet] getName] ni {VDD VSS})} {
+      lappend open_supplies [$inst getName]/[[$pin getMTerm] getName]
+    }
+  }
+}
+if {[llength $open_supplies]} {
+  error "[llength $open_supplies] supply pins off the grid, such as [lrange $open_supplies 0 4]"
+}
+check_power_grid -net VDD -error_file build/place/VDD.rpt
+check_power_grid -net VSS -error_file build/place/VSS.rpt
 estimate_parasitics -placement
 
 # reports
@@ -291,7 +416,7 @@ report_design_area > build/place/area.rpt
 report_cell_usage -file build/place/cells.rpt
 
 # summary
-set counts [dict create macros 0 flops 0 gates 0 ties 0 port_buffers 0 repair_buffers 0 inverters 0 logic 0]
+set counts [dict create macros 0 flops 0 gates 0 ties 0 port_buffers 0 reset_buffers 0 repair_buffers 0 inverters 0 logic 0]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -312,22 +437,31 @@ foreach inst [$block getInsts] {
     sg13g2_buf_* {
       set port 0
       foreach pin [$inst getITerms] {
-        if {[$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} {
+        if {([$pin isInputSignal] || [$pin isOutputSignal]) && [$pin getNet] ne "NULL" && [llength [[$pin getNet] getBTerms]]} {
           set port 1
         }
       }
-      dict incr counts [expr {$port ? "port_buffers" : "repair_buffers"}]
+      if {$port} {
+        dict incr counts port_buffers
+      } elseif {[string match reset_tree* [$inst getName]]} {
+        dict incr counts reset_buffers
+      } else {
+        dict incr counts repair_buffers
+      }
     }
     default { dict incr counts logic }
   }
 }
 set total [tcl::mathop::+ {*}[dict values $counts]]
-set buffers [expr {[dict get $counts port_buffers] + [dict get $counts repair_buffers]}]
+set buffers [expr {[dict get $counts port_buffers] + [dict get $counts reset_buffers] + [dict get $counts repair_buffers]}]
+set recovery_path [find_timing_paths -path_delay max -path_group asynchronous -group_path_count 1]
+set recovery [format "%.3f ns at %s" [get_property $recovery_path slack] [get_full_name [get_property $recovery_path endpoint]]]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set summary [open build/place/summary.txt w]
 puts $summary [format "setup WNS %.3f ns, TNS %.3f ns (slow_1p08V_125C)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $summary "recovery WNS $recovery"
 puts $summary [format "hold WNS %.3f ns (ideal clocks)" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
   [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
@@ -335,6 +469,7 @@ puts $summary [format "cells %d with buffers, %d without" $total [expr {$total -
 dict for {group count} $counts {
   puts $summary [format "  %-15s %6d" $group $count]
 }
+puts $summary "rebuffer chain links removed [llength $chain_links]"
 puts $summary [format "run time %d s" [expr {[clock seconds] - $start}]]
 close $summary
 
