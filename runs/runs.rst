@@ -1,0 +1,74 @@
+Runs
+====
+
+One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for setup and ``fast_1p32V_m40C`` for hold, from the flow's own reports unless the row names a sign-off run. Hold at placement is read with ideal clocks. Area is the standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS, ns
+     - TNS, ns
+     - Hold WNS, ns
+     - Overflow
+     - DRC
+     - Cells
+     - Cell area, um2
+     - Record
+   * - synthesis, two units
+     - 9228bae
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 50,541
+     - 876,340
+     - ``synthesis_size.rst``
+   * - synthesis, three units
+     - 9228bae
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 61,612
+     - 1,009,924
+     - ``synthesis_size.rst``
+   * - first placement
+     - 9228bae
+     - placement
+     - -1.115
+     - -423.6
+     - -0.632
+     - 
+     - 
+     - 63,598
+     - 977,062
+     - ``first_placement.rst``
+   * - placement, rebuffer chains
+     - 4d794e1
+     - placement
+     - -1.359
+     - -63.4
+     - -0.637
+     - 
+     - 
+     - 58,349
+     - 909,717
+     - ``first_placement.rst``
+   * - placement, chains cut, reset trees
+     - f2b244d
+     - placement
+     - -0.185
+     - -0.793
+     - -0.644
+     - 
+     - 
+     - 57,110
+     - 904,936
+     - ``first_placement.rst``

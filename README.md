@@ -1,0 +1,47 @@
+# Channel tracker
+
+`channel_tracker` is the decision-feedback OFDM channel tracker of a V2X modem. It keeps the channel estimate of four contexts (two antennas on two 10 MHz channels), demaps every occupied bin against its context's estimate into max-log LLRs for BPSK to 64-QAM, and closes the decision-feedback loop within each 8 us symbol: reliable decisions form a least-squares estimate, a radix-2 transform engine with two butterfly units truncates it in the delay domain, and the update unit smooths it into the stored estimate. The block is one flat level on IHP SG13G2 at 140 MHz, built from a yield-approved subset of the standard cells and seven two-port SRAMs.
+
+![Placed layout](runs/place.png)
+
+The specification is in `doc/plan.rst` (units, arithmetic, memories, cycle budget, clocks, floorplan) and `doc/interface.rst` (ports, registers, ordering and resets). `doc/design_review.rst` keeps the review table and `doc/verification.rst` the test plan.
+
+## Status
+
+The block is not signed off. The RTL, the testbench, the constraints and the flow through placement are in place, and the placed database meets the placement timing target. The clock tree, routing, GDS and the full sign-off run are the next work. Every open item stands in `signoff/pending` with its figure once a complete sign-off run has been made.
+
+| Target | Specification | Measured | Source |
+| --- | --- | --- | --- |
+| Sustained symbol time, four contexts | at most 1,120 cycles | 876 cycles | bench run `test=workload`, commit 4cefa61 |
+| Update latency, one context | at most 420 cycles | 357 cycles | bench run `test=latency`, commit 4cefa61 |
+| Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.185 ns | `make place`, `runs/first_placement.rst` |
+| Cells, final netlist | at most 62,000 | 57,110 after placement, before the clock tree | `make place`, `runs/first_placement.rst` |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 18 of 20 | signoff `mutants`, commit 4cefa61 |
+| Coverage | | 99.6% of lines, 99.1% of branches | signoff `coverage`, commit 4cefa61 |
+| Butterfly units | 2 (3 must elaborate) | 2; 3 synthesizes to 61,612 cells | `runs/synthesis_size.rst` |
+
+## Tools
+
+The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
+
+## Test
+
+```
+make ci THREADS=8
+```
+
+This runs the model tests, `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants`, the flow through placement with its own checks, and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
+
+## Build
+
+| Target | Result |
+| --- | --- |
+| `make synth` | netlist on the approved library, `build/synth/` |
+| `make place` | floorplan, power grid and placed database with scan chains, `build/place/` |
+| `make signoff` | every stage to GDS and the full sign-off run, `build/signoff/` |
+
+A stage reruns only when the content of its inputs changes. `build/` may be a link to a scratch folder.
+
+## Runs
+
+`runs/runs.rst` keeps the table of runs and `runs/*.rst` a record of each run that decided something.
