@@ -154,7 +154,7 @@ test-model:
 	$(MODEL_PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
 
 function:
-	signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants --out build/ci/function
+	signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage --out build/ci/function
 
 # stages after placement
 -include flow/back_end.mk

@@ -224,7 +224,25 @@ The configuration crosses to ``clk`` as a held word with a request and acknowled
 Floorplan
 ---------
 
-The outline is a rectangle of 1.4 to 1 at 56% utilization (standard cells and macros over the core). The seven SRAMs are horizontal strips in R0 or MX, each with its pin edge toward the logic that uses it. Metal5 is the only signal layer above a macro, so each strip blocks north-south wiring below Metal5, and the gaps between strips are the routing channels.
+The outline is a rectangle of 1.4 to 1 at 56% utilization (standard cells and macros over the core). The floorplan stage sizes it from the synthesized cell area, with 20% added for the clock tree, timing repair and hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells after synthesis, without ABC's buffers
+     - 49,472 (7,165 flip-flops), 841,297 um2
+   * - Cells after placement
+     - 57,110, 904,936 um2
+   * - SRAMs (six 256x32, one 256x16)
+     - 635,120 um2
+   * - Core, (841,297 x 1.2 + 635,120) / 0.56
+     - 2,936,923 um2, 2,027.52 x 1,447.74 um
+   * - Die, with a margin of 10.08 um east and west and 11.34 um north and south
+     - 2,047.68 x 1,470.42 um
+
+The figures are from the synthesis and placement of commit f2b244d. The statement of work expects about 31,000 cells. The registers and the wide datapaths of the demapper, the gate and the update unit take the difference (Synthesis size at two and three butterfly units, in the run records), and the ceiling of 62,000 cells holds. The seven SRAMs are horizontal strips in R0 or MX, each with its pin edge toward the logic that uses it. Metal5 is the only signal layer above a macro, so each strip blocks north-south wiring below Metal5, and the gaps between strips are the routing channels.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +333,8 @@ The units meet on the interfaces below. ``channel_tracker_pkg`` holds the shared
      - unit to wrapper
      - ``*_en``, ``*_write``, ``*_address``, ``*_write_data``, ``*_read_data``
      - Request in cycle *n*, read data in cycle *n* + 2.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit eac66db. A later change needs a reason from a report, a review or a failing test, and the coverage check of sign-off runs in continuous integration from the freeze on.

@@ -20,6 +20,8 @@ The block is not signed off. The RTL, the testbench, the constraints and the flo
 | Coverage | | 99.6% of lines, 99.1% of branches | signoff `coverage`, commit 4cefa61 |
 | Butterfly units | 2 (3 must elaborate) | 2; 3 synthesizes to 61,612 cells | `runs/synthesis_size.rst` |
 
+The RTL is frozen at commit eac66db. Later RTL changes need a reason from a report, a review or a failing test.
+
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only SIGNOFF PASS is signed off. It also needs Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, GNU make and Python 3 with pytest and NumPy, and the IHP SG13G2 PDK in `$PDK_ROOT` with the OpenROAD flow platform in `$FLOW_HOME`.
@@ -30,7 +32,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 make ci THREADS=8
 ```
 
-This runs the model tests, `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants`, the flow through placement with its own checks, and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
+This runs the model tests, `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
 
 ## Build
 
