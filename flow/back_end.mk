@@ -3,56 +3,118 @@ SIGNOFF ?= signoff
 PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist
 TIME_STAGE = /usr/bin/time -f "%e s, %M kB" -o
+GUI_RUN = QT_QPA_PLATFORM=offscreen
 
 # make targets of the project's own checks, run by the signoff target
-OWN_CHECKS ?=
+OWN_CHECKS ?= checks check-cells check-floorplan
 
-.PHONY: cts route finish gds signoff
+.PHONY: cts groute route finish gds views eco eco-gds signoff
 
+# one session for each corner, which is how sign-off times the layout
+define corner_reports
+	@for corner in slow fast; do \
+	  CORNER=$$corner DB=$(1) $(if $(2),SPEF=$(2)_$$corner.spef) REPORT=$(3)_$$corner.txt $(OPENROAD_RUN) \
+	    flow/corner_report.tcl > $(3)_$$corner.log 2>&1 || { tail -20 $(3)_$$corner.log; exit 1; }; \
+	  cat $(3)_$$corner.txt; \
+	done
+endef
+
+# clock tree
 cts: $(BUILD)/cts/cts.odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb FORCE
-	$(call stamp,flow/cts.tcl constraints/func.sdc $(BUILD)/place/place.odb $(APPROVED_VIEWS))
+	$(call stamp,flow/read_design.tcl flow/repair.tcl flow/cts.tcl flow/sram_clock.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/place/place.odb $(APPROVED_VIEWS))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/cts/time.txt $(OPENROAD_RUN) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
 	  || { tail -20 $(BUILD)/cts/cts.log; exit 1; }
-	@cat $(BUILD)/cts/summary.txt $(BUILD)/cts/time.txt
+	$(call corner_reports,$(BUILD)/cts/cts.odb,,$(BUILD)/cts/corner)
+	@cat $(BUILD)/cts/time.txt
+
+# routing
+# groute stops after global routing and its repair, to judge congestion and
+# timing before the long detailed route.
+groute: $(BUILD)/cts/cts.odb
+	@mkdir -p $(BUILD)/route
+	BUILD=$(BUILD) GLOBAL_ROUTE_ONLY=1 $(GUI_RUN) $(TIME_STAGE) $(BUILD)/route/groute_time.txt $(OPENROAD_RUN) flow/route.tcl \
+	  > $(BUILD)/route/groute.log 2>&1 || { tail -20 $(BUILD)/route/groute.log; exit 1; }
+	@cat $(BUILD)/route/groute_summary.txt $(BUILD)/route/groute_time.txt
 
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb FORCE
-	$(call stamp,flow/route.tcl constraints/func.sdc $(BUILD)/cts/cts.odb)
+	$(call stamp,flow/read_design.tcl flow/repair.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts/cts.odb)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
-	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/route/time.txt $(OPENROAD_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
+	BUILD=$(BUILD) $(GUI_RUN) $(TIME_STAGE) $(BUILD)/route/time.txt $(OPENROAD_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
 	  || { tail -20 $(BUILD)/route/route.log; exit 1; }
+	@cat $(BUILD)/route/groute_summary.txt
 	@grep "router violations" $(BUILD)/route/route.log
-	@cat $(BUILD)/route/groute_summary.txt $(BUILD)/route/time.txt
+	@cat $(BUILD)/route/time.txt
 
+# fill, final database and extraction
 finish: $(BUILD)/final/final.odb
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/route/route.odb FORCE
-	$(call stamp,flow/finish.tcl constraints/func.sdc $(BUILD)/route/route.odb)
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/sram_clock.tcl constraints/func.sdc $(BUILD)/route/route.odb)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
-	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/final/time.txt $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
+	BUILD=$(BUILD) $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
 	  || { tail -20 $(BUILD)/final/finish.log; exit 1; }
+	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner)
 	@cat $(BUILD)/final/summary.txt $(BUILD)/final/time.txt
 
+# gds
 gds: $(BUILD)/final/channel_tracker.gds
 
-$(BUILD)/final/channel_tracker.gds: $(BUILD)/final/final.odb flow/gds.py
-	$(TIME_STAGE) $(BUILD)/final/gds_time.txt $(PYTHON) flow/gds.py --def $(BUILD)/final/final.def --top channel_tracker \
+$(BUILD)/%/channel_tracker.gds: $(BUILD)/%/final.odb flow/gds.py
+	$(TIME_STAGE) $(@D)/gds_time.txt $(PYTHON) flow/gds.py --def $(@D)/final.def --top channel_tracker \
 	  --lyt $(PLATFORM)/sg13g2.lyt --map $(PLATFORM)/sg13g2.map \
 	  --lef $(PLATFORM)/lef/sg13g2_tech.lef build/approved/sg13g2_approved.lef $(foreach name,$(SRAM_NAMES),$(SRAM)/lef/$(name).lef) \
 	  --gds $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM)/gds/$(name).gds) \
-	  --out $@ > $(BUILD)/final/gds.log 2>&1 || { cat $(BUILD)/final/gds.log; exit 1; }
-	@tail -1 $(BUILD)/final/gds.log
+	  --out $@ > $(@D)/gds.log 2>&1 || { cat $(@D)/gds.log; exit 1; }
+	@tail -1 $(@D)/gds.log
 
-# Every check runs, and the target fails afterwards if any of them failed.
+# hand-off views
+# Each corner's timing model is written in a session of its own, since with
+# several corners loaded the fast model takes the slow clock-to-output.
+VIEW_CORNERS = slow typ fast
+
+views: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds
+	@mkdir -p $(BUILD)/views
+	cp $(BUILD)/final/channel_tracker.gds $(BUILD)/views/
+	BUILD=$(BUILD) $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 || { tail -20 $(BUILD)/views/views.log; exit 1; }
+	@for corner in $(VIEW_CORNERS); do \
+	  BUILD=$(BUILD) CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	done
+	@ls -l $(BUILD)/views
+
+# engineering change on the final database
+# eco.tcl repairs and reroutes the final database, and finish.tcl then fills
+# and extracts it into eco/ as it does for final/.
+eco: $(BUILD)/eco/final.odb
+
+$(BUILD)/eco/final.odb: $(BUILD)/final/final.odb flow/read_design.tcl flow/repair.tcl flow/eco.tcl flow/finish.tcl
+	@mkdir -p $(BUILD)/eco
+	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/eco/time.txt $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	BUILD=$(BUILD) ROUTED=$(BUILD)/eco/route.odb FINAL=$(BUILD)/eco $(GUI_RUN) $(OPENROAD_RUN) flow/finish.tcl \
+	  > $(BUILD)/eco/finish.log 2>&1 || { tail -20 $(BUILD)/eco/finish.log; exit 1; }
+	$(call corner_reports,$(BUILD)/eco/final.odb,$(BUILD)/eco/channel_tracker,$(BUILD)/eco/corner)
+	@cat $(BUILD)/eco/eco_summary.txt $(BUILD)/eco/summary.txt $(BUILD)/eco/time.txt
+
+eco-gds: $(BUILD)/eco/channel_tracker.gds
+
+# sign-off
+# signoff reads the files that its configuration names under build/, so a
+# private BUILD is signed off only where build/ leads to it. Every check runs,
+# and the target fails afterwards if any of them failed.
 signoff: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds build/synth/channel_tracker.v
+	@if [ "$$(realpath $(BUILD)/final/final.odb)" != "$$(realpath build/final/final.odb)" ]; then \
+	  echo "signoff reads build/final/final.odb, which is not $(BUILD)/final/final.odb"; exit 1; fi
 	@status=0; \
 	$(SIGNOFF) run signoff/channel_tracker.toml --out $(BUILD)/signoff || status=1; \
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) || status=1;) \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) \
+	  CHECK_DB=$(BUILD)/final/final.odb CHECK_NETLIST=$(BUILD)/final/channel_tracker.v || status=1;) \
 	exit $$status

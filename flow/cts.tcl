@@ -1,30 +1,17 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-source $build/approved/library.tcl
 file mkdir $build/cts
 
-# design
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $build/place/place.odb
+set design_file $build/place/place.odb
+source flow/read_design.tcl
+source flow/repair.tcl
 read_sdc constraints/func.sdc
-set_dont_use $dont_use
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
-# parasitics and routing layers
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+# electrical repair
+# Placement can leave long nets on small drivers, such as a buf_1 that drove
+# 150 fF to an SRAM address pin. They are repaired here, ahead of the edits
+# below: repair_design crashed in dbNetwork after them in the same session.
+estimate_parasitics -placement
+repair_design
 
 proc add_buffer {name master input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -134,36 +121,85 @@ while {$found} {
   }
 }
 puts "sram branch: removed $removed buffers of the old paths"
+
+# clock fanout
+# On a small gated tree the builder leaves out the buffers of the short
+# branches, so that its root drove 32 leaf buffers on the pclk side. Any clock
+# net with more than 8 loads is split by location into groups of 8 at most,
+# each behind a buffer of its own.
+proc clock_loads {net} {
+  set loads {}
+  foreach pin [$net getITerms] {
+    if {![$pin isOutputSignal]} {
+      lappend loads $pin
+    }
+  }
+  return $loads
+}
+
+proc split_clock_net {net} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach pin [clock_loads $net] {
+    lassign [$pin getAvgXY] found x y
+    if {!$found} {
+      set box [[$pin getInst] getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    lappend loads [list $x $y $pin]
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set columns [expr {int(ceil(sqrt($groups)))}]
+  set per_column [expr {int(ceil(double([llength $loads]) / $columns))}]
+  set per_column [expr {8 * int(ceil($per_column / 8.0))}]
+  set loads [lsort -integer -index 0 $loads]
+  set added 0
+  for {set first 0} {$first < [llength $loads]} {incr first $per_column} {
+    set column [lsort -integer -index 1 [lrange $loads $first [expr {$first + $per_column - 1}]]]
+    for {set start 0} {$start < [llength $column]} {incr start 8} {
+      set group [lrange $column $start [expr {$start + 7}]]
+      set index 0
+      while {[$block findInst [$net getName]_split$index] ne "NULL"} {
+        incr index
+      }
+      set output [odb::dbNet_create $block [$net getName]_split$index]
+      $output setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        lassign $load x y pin
+        $pin disconnect
+        $pin connect $output
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set count [llength $group]
+      add_buffer [$net getName]_split$index sg13g2_buf_4 $net $output \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      incr added
+    }
+  }
+  return $added
+}
+
+set split 0
+set found 1
+while {$found} {
+  set found 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [llength [clock_loads $net]] > 8} {
+      incr split [split_clock_net $net]
+      set found 1
+    }
+  }
+}
+puts "clock fanout: $split buffers added"
 detailed_placement
 estimate_parasitics -placement
 
 # sram lead
-proc clock_arrival {pin_name corner} {
-  sta::find_timing_cmd 1
-  set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp "^\\S+ $corner \\S+ clk \\^ \\(clock prop\\)" [$path tag]]} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  return [expr {1e9 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
-proc sram_leads {pins corner} {
-  set mean [mean_clock_arrival clk $corner]
-  set leads {}
-  foreach pin $pins {
-    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
-    dict set leads $name [expr {$mean - [clock_arrival $name $corner]}]
-  }
-  return $leads
-}
+source flow/sram_clock.tcl
 
 # Each leaf is delayed by buf_1 cells (about 75 ps each at the slow corner)
 # until its macros lead the register mean by 0.80 to 0.90 ns there. The lead
@@ -198,7 +234,7 @@ proc delay_leaf {leaf count} {
 }
 
 for {set pass 0} {$pass < 3} {incr pass} {
-  set leads [sram_leads $sram_pins slow]
+  set leads [sram_leads slow]
   set changed 0
   foreach leaf $leaves {
     set unit [regsub {\.clock_buffer$} [$leaf getName] {}]
@@ -215,11 +251,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
-foreach corner {slow fast} {
-  puts [format "registers %s: mean clock arrival %.3f ns" $corner [mean_clock_arrival clk $corner]]
-  dict for {name lead} [sram_leads $sram_pins $corner] {
-    puts [format "  %-34s lead %.3f ns" $name $lead]
-  }
+foreach line [sram_report slow] {
+  puts $line
 }
 
 # constraints on the built tree
@@ -234,7 +267,7 @@ report_worst_slack -min -digits 3
 # timing repair
 set cells_before [llength [$block getInsts]]
 set area_before [rsz::design_area]
-repair_timing -setup -repair_tns 100 -verbose
+repair_setup -repair_tns 100 -verbose
 set cells_setup [llength [$block getInsts]]
 set area_setup [rsz::design_area]
 repair_timing -hold -hold_margin 0.03 -verbose
@@ -255,18 +288,7 @@ report_clock_skew -digits 3 > $build/cts/skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts/electrical.rpt
 set summary [open $build/cts/summary.txt w]
 foreach corner {slow fast} {
-  puts $summary [format "registers %s: mean clock arrival %.3f ns" $corner [mean_clock_arrival clk $corner]]
-  dict for {name lead} [sram_leads $sram_pins $corner] {
-    puts $summary [format "  %-34s lead %.3f ns" $name $lead]
-  }
-}
-foreach leaf $leaves {
-  set unit [regsub {\.clock_buffer$} [$leaf getName] {}]
-  foreach corner {slow fast} {
-    set path [find_timing_paths -path_delay min -corner $corner -to [get_cells $unit.u_macro] -group_path_count 1]
-    puts $summary [format "%-18s hold slack %s %.3f ns at %s" $unit $corner [get_property $path slack] \
-      [get_full_name [get_property $path endpoint]]]
-  }
+  puts $summary [join [sram_report $corner] \n]
 }
 close $summary
 report_worst_slack -max -digits 3 >> $build/cts/summary.txt

@@ -1,21 +1,11 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-source $build/approved/library.tcl
-file mkdir $build/final
+set routed [expr {[info exists ::env(ROUTED)] ? $::env(ROUTED) : "$build/route/route.odb"}]
+set out [expr {[info exists ::env(FINAL)] ? $::env(FINAL) : "$build/final"}]
+file mkdir $out
 
-# design
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $build/route/route.odb
-set block [ord::get_db_block]
+set corners {slow typ fast}
+set design_file $routed
+source flow/read_design.tcl
 
 # fill
 # Plain fill only, since the decap cells break M1.b in the kit's deck.
@@ -23,11 +13,7 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 
 # supply pins
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VDD -pin_pattern {^VDD!$}
-add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-add_global_connection -net VSS -pin_pattern {^VSS!$}
+# The connection rules of the power grid stage are kept in the database.
 global_connect
 set open_supplies {}
 foreach inst [$block getInsts] {
@@ -38,34 +24,61 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $open_supplies]} {
-  error "supply pins left open: [lrange $open_supplies 0 9]"
+  error "[llength $open_supplies] supply pins left open: [lrange $open_supplies 0 9]"
 }
 
 # final checks
-check_antennas -report_file $build/final/antennas.rpt
+check_antennas -report_file $out/antennas.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
 report_design_area
 
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
-write_db $build/final/final.odb
-write_def $build/final/final.def
-write_verilog $build/final/channel_tracker.v
+write_db $out/final.odb
+write_def $out/final.def
+write_verilog $out/channel_tracker.v
+
+# extraction
+# The flow's rules are nominal. Sign-off takes maximum RC at the slow corner
+# and minimum RC at the fast one, about 11% either way, so the SPEF of those
+# corners is scaled by that much.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $out/channel_tracker_typ.spef
+adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+write_spef $out/channel_tracker_slow.spef
+adjust_rc -res_factor [expr {0.89 / 1.11}] -cc_factor [expr {0.89 / 1.11}] -gndc_factor [expr {0.89 / 1.11}]
+write_spef $out/channel_tracker_fast.spef
 
 # timing on extracted parasitics
 # The SPEF is read after the SDC, so that the port loads are timed.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build/final/channel_tracker.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_spef $build/final/channel_tracker.spef
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out/channel_tracker_$corner.spef
+}
 set_cmd_units -time ns -capacitance fF
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew cap fanout} -digits 3 > $build/final/setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $build/final/hold.rpt
-report_worst_slack -max -digits 3 > $build/final/summary.txt
-report_tns -digits 3 >> $build/final/summary.txt
-report_worst_slack -min -digits 3 >> $build/final/summary.txt
-report_clock_skew -digits 3 >> $build/final/summary.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 > $out/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 3 > $out/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/electrical.rpt
+set summary [open $out/summary.txt w]
+puts $summary [format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns (all corners in one session)" \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller]} {
+    incr cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts $summary [format "standard cells %d, %.0f um2, fill left out" $cells $cell_area]
+close $summary
+report_clock_skew -digits 3 > $out/skew.rpt
+
+# layout picture
+save_image -resolution 2 $out/final.png

@@ -1,31 +1,63 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-source $build/approved/library.tcl
 file mkdir $build/route
 
-# design
-read_lef $tech_lef
-read_lef $cell_lef
-foreach lef $macro_lefs {
-  read_lef $lef
+set design_file $build/cts/cts.odb
+source flow/read_design.tcl
+source flow/repair.tcl
+
+# routing adjustments
+set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+dict for {layer adjustment} $adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-define_corners slow fast
-foreach corner {slow fast} {
-  foreach lib $corner_libs($corner) {
-    read_liberty -corner $corner $lib
+
+# sram antennas
+# The kit's antenna deck counts a driver that only a higher metal joins, so
+# nets across an SRAM edge can break the rule in the GDS while check_antennas
+# passes. Each SRAM input and each gate that an SRAM drives gets a diode
+# beside it before routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {pin x y} {
+  global block diode_master diodes
+  set inst [odb::dbInst_create $block $diode_master sram_antenna$diodes]
+  [$inst findITerm A] connect [$pin getNet]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr diodes
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$pin isInputSignal]} {
+      set box [$pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+        add_diode $pin $x [expr {[$macro_box yMin] - 25 * $dbu}]
+      } else {
+        add_diode $pin $x [expr {[$macro_box yMax] + 21 * $dbu}]
+      }
+    } elseif {[$pin isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![[$load getInst] isBlock]} {
+          add_diode $load {*}[[$load getInst] getLocation]
+        }
+      }
+    }
   }
 }
-read_db $build/cts/cts.odb
-set_dont_use $dont_use
-set block [ord::get_db_block]
-
-# parasitics and routing layers
-set ::env(MIN_ROUTING_LAYER) Metal2
-set ::env(MAX_ROUTING_LAYER) Metal5
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+puts "sram antennas: $diodes diodes"
+global_connect
+detailed_placement
+check_placement -verbose
 
 # constraints on the built tree
 set ::clock_tree_built 1
@@ -39,14 +71,17 @@ if {[catch {global_route -congestion_report_file $build/route/congestion.rpt -ve
   error $message
 }
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_tns -digits 3
-report_worst_slack -min -digits 3
+proc slack_line {} {
+  format "setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+set before_repair [slack_line]
+puts "global route, before repair: $before_repair"
 
 # timing repair on routed parasitics
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 0 -verbose
+repair_setup -repair_tns 0 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
@@ -60,17 +95,121 @@ estimate_parasitics -global_routing
 
 # reports after global route
 set_cmd_units -time ns -capacitance fF
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
   -fields {slew cap fanout} -digits 3 > $build/route/groute_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 3 > $build/route/groute_hold.rpt
-report_worst_slack -max -digits 3 > $build/route/groute_summary.txt
-report_tns -digits 3 >> $build/route/groute_summary.txt
-report_worst_slack -min -digits 3 >> $build/route/groute_summary.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -sort_by_slack -digits 3 > $build/route/groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/route/groute_electrical.rpt
 report_design_area
+
+# congestion and density
+# The heat map's figure for a gcell is its usage, blocked tracks included,
+# over its tracks, as the GUI shows it. The layer adjustment is a floor under
+# it, so the share of the adjusted tracks is given as well.
+proc region_congestion {x0 y0 x1 y1} {
+  global adjustments
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set columns {}
+  for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
+    if {[lindex $grid_x $i] >= $x0 && [lindex $grid_x [expr {$i + 1}]] <= $x1} {
+      lappend columns $i
+    }
+  }
+  set rows {}
+  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
+    if {[lindex $grid_y $j] >= $y0 && [lindex $grid_y [expr {$j + 1}]] <= $y1} {
+      lappend rows $j
+    }
+  }
+  set lines {}
+  foreach name {Metal2 Metal3 Metal4 Metal5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    set capacity 0
+    set usage 0
+    set worst 0.0
+    set hot 0
+    set over 0
+    foreach i $columns {
+      foreach j $rows {
+        set cell_capacity [$grid getCapacity $layer $i $j]
+        set cell_usage [$grid getUsage $layer $i $j]
+        set capacity [expr {$capacity + $cell_capacity}]
+        set usage [expr {$usage + $cell_usage}]
+        if {$cell_capacity > 0} {
+          set share [expr {double($cell_usage) / $cell_capacity}]
+          set worst [expr {max($worst, $share)}]
+          if {$share > 0.9} {
+            incr hot
+          }
+        }
+        if {$cell_usage > $cell_capacity} {
+          incr over
+        }
+      }
+    }
+    set share [expr {double($usage) / max($capacity, 1)}]
+    set adjustment [dict get $adjustments $name]
+    lappend lines [format "  %s %.0f%% (%.0f%% of the adjusted tracks), worst gcell %.0f%%, %d gcells over 90%%, %d over 100%%" \
+      $name [expr {100 * $share}] [expr {100 * ($share - $adjustment) / (1 - $adjustment)}] [expr {100 * $worst}] $hot $over]
+  }
+  return [linsert $lines 0 [format "  %d by %d gcells" [llength $columns] [llength $rows]]]
+}
+
+proc region_density {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
+    set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
+    if {$dx > 0 && $dy > 0} {
+      set row_area [expr {$row_area + double($dx) * $dy}]
+    }
+  }
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return [expr {100 * $cell_area / max($row_area, 1)}]
+}
+
+set bank0 [[$block findInst u_engine.u_bank0.u_macro] getBBox]
+set bank2 [[$block findInst u_engine.u_bank2.u_macro] getBBox]
+set bank3 [[$block findInst u_engine.u_bank3.u_macro] getBBox]
+set core [$block getCoreArea]
+set gap [list [$bank2 xMax] [$bank2 yMin] [$bank3 xMin] [$bank2 yMax]]
+set channel [list [$core xMin] [$bank0 yMax] [$core xMax] [$bank2 yMin]]
+
+set summary [open $build/route/groute_summary.txt w]
+puts $summary "global route, before repair: $before_repair"
+puts $summary "global route, after repair: [slack_line]"
+puts $summary "gap between u_bank2 and u_bank3, heat map:"
+puts $summary [join [region_congestion {*}$gap] \n]
+puts $summary "engine channel, heat map:"
+puts $summary [join [region_congestion {*}$channel] \n]
+puts $summary [format "engine channel cell density %.1f%%, gap %.1f%%" [region_density {*}$channel] [region_density {*}$gap]]
+close $summary
+save_image -resolution 2 -display_option {{Heat Maps/Routing Congestion} true} $build/route/groute_congestion.png
 write_guides $build/route/route.guide
 write_db $build/route/groute.odb
 if {[info exists ::env(GLOBAL_ROUTE_ONLY)]} {
   exit
+}
+
+# Detailed routing takes most of the run, and repair after it gains little, so
+# it starts only when setup is nearly met at global route.
+set setup_limit [expr {[info exists ::env(ROUTE_SETUP_LIMIT)] ? $::env(ROUTE_SETUP_LIMIT) : -0.4}]
+if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_limit} {
+  error "setup WNS at global route is below $setup_limit ns, so detailed routing is not started"
 }
 
 # detailed route

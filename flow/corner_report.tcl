@@ -1,0 +1,24 @@
+# With several corners loaded, a clock's latency can mix them, so the SRAM
+# clock lead and the hold at the macros are judged one corner at a time.
+set corner $::env(CORNER)
+set corners [list $corner]
+set design_file $::env(DB)
+source flow/read_design.tcl
+
+# parasitics
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# report
+source flow/sram_clock.tcl
+set report [open $::env(REPORT) w]
+puts $report [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $corner_name($corner) \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $report [join [sram_report $corner] \n]
+close $report
