@@ -77,38 +77,61 @@ module bank_crossbar #(
     end
   end
 
-  // write results to port B
-  logic [PORTS-1:0]       store_enable;
-  logic [PORTS-1:0][7:0]  store_address;
-  logic [PORTS-1:0][31:0] store_data;
-  logic [5:0]             store_location;
+  // write requests to port B
+  // A request comes one cycle ahead of its data, so that only the data crosses
+  // to the banks in the write cycle, under registered selects.
+  logic [PORTS-1:0]            request_store;
+  logic [PORTS-1:0][7:0]       request_store_address;
+  logic [PORTS-1:0][PORTS-1:0] request_port;
+  logic [5:0]                  store_location;
 
   always_comb begin
     store_location = '0;
     for (int bank = 0; bank < PORTS; bank++) begin
-      store_enable[bank] = 1'b0;
-      store_address[bank] = 8'd0;
-      store_data[bank] = 32'd0;
+      request_store[bank] = 1'b0;
+      request_store_address[bank] = 8'd0;
+      request_port[bank] = '0;
       for (int port = 0; port < PORTS; port++) begin
         store_location = write_location[port];
         if (write_enable[port] && bank_of(store_location) == bank) begin
-          store_enable[bank] = 1'b1;
-          store_address[bank] = store_address[bank] | {2'b00, write_context, store_location[5:2]};
-          store_data[bank] = store_data[bank] | write_data[port];
+          request_store[bank] = 1'b1;
+          request_store_address[bank] = request_store_address[bank] | {2'b00, write_context, store_location[5:2]};
+          request_port[bank][port] = 1'b1;
         end
       end
     end
   end
 
+  logic [PORTS-1:0]            store_enable;
+  logic [PORTS-1:0][7:0]       store_address;
+  logic [PORTS-1:0][PORTS-1:0] store_port;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      store_enable <= '0;
+      store_port <= '0;
       bank_write_enable <= '0;
     end else begin
+      store_enable <= request_store;
+      store_port <= request_port;
       bank_write_enable <= store_enable;
     end
   end
 
+  // write data to port B
+  logic [PORTS-1:0][31:0] store_data;
+
+  always_comb begin
+    for (int bank = 0; bank < PORTS; bank++) begin
+      store_data[bank] = 32'd0;
+      for (int port = 0; port < PORTS; port++) begin
+        store_data[bank] = store_data[bank] | ({32{store_port[bank][port]}} & write_data[port]);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
+    store_address <= request_store_address;
     bank_write_address <= store_address;
     bank_write_data <= store_data;
   end

@@ -136,34 +136,18 @@ module butterfly_unit (
   logic [16:0] add_imag;
   logic [16:0] subtract_real;
   logic [16:0] subtract_imag;
-  logic [31:0] sum_next;
 
   assign lower_real = {15'd0, lower_word[15], lower_word[15:0]};
   assign lower_imag = {15'd0, lower_word[31], lower_word[31:16]};
   assign upper_real = {15'd0, upper_word[15], upper_word[15:0]};
   assign upper_imag = {15'd0, upper_word[31], upper_word[31:16]};
 
-  assign add_real = 17'(fast_add(lower_real, upper_real, inverse));
-  assign add_imag = 17'(fast_add(lower_imag, upper_imag, inverse));
+  assign add_real = 17'(fast_add(lower_real, upper_real, 1'b0));
+  assign add_imag = 17'(fast_add(lower_imag, upper_imag, 1'b0));
   assign subtract_real = 17'(fast_add(lower_real, {15'd0, ~upper_real[16:0]}, 1'b1));
   assign subtract_imag = 17'(fast_add(lower_imag, {15'd0, ~upper_imag[16:0]}, 1'b1));
 
-  function automatic logic [15:0] saturate_sum(input logic [16:0] value);
-    if (value[16] != value[15]) begin
-      return value[16] ? 16'h8000 : 16'h7fff;
-    end
-    return value[15:0];
-  endfunction
-
-  always_comb begin
-    if (inverse) begin
-      sum_next = {add_imag[16:1], add_real[16:1]};
-    end else begin
-      sum_next = {saturate_sum(add_imag), saturate_sum(add_real)};
-    end
-  end
-
-  logic [31:0] sum_first;
+  logic [33:0] sum_first;
   logic [16:0] difference_real;
   logic [16:0] difference_imag;
   logic [20:0] cosine_digits;
@@ -171,7 +155,7 @@ module butterfly_unit (
   logic        inverse_first;
 
   always_ff @(posedge clk) begin
-    sum_first <= sum_next;
+    sum_first <= {add_imag, add_real};
     difference_real <= subtract_real;
     difference_imag <= subtract_imag;
     cosine_digits <= booth_digits(cosine);
@@ -189,6 +173,38 @@ module butterfly_unit (
   assign twiddle_sine_digits = inverse_first ? sine_digits : sine_digits ^ sign_flip;
   assign twiddle_sine_negated_digits = inverse_first ? sine_digits ^ sign_flip : sine_digits;
 
+  // sum scaling
+  // The inverse transform halves the sum with rounding. Its carry-in is added
+  // here rather than in the first stage, so that the shared inverse flag does
+  // not enter the carry chain of the adders behind the operand registers.
+  function automatic logic [15:0] saturate_sum(input logic [16:0] value);
+    if (value[16] != value[15]) begin
+      return value[16] ? 16'h8000 : 16'h7fff;
+    end
+    return value[15:0];
+  endfunction
+
+  function automatic logic [15:0] halve_sum(input logic [16:0] value);
+    logic [15:0] halved;
+    logic        carry;
+    carry = value[0];
+    for (int position = 0; position < 16; position++) begin
+      halved[position] = value[position + 1] ^ carry;
+      carry = carry & value[position + 1];
+    end
+    return halved;
+  endfunction
+
+  logic [31:0] sum_scaled;
+
+  always_comb begin
+    if (inverse_first) begin
+      sum_scaled = {halve_sum(sum_first[33:17]), halve_sum(sum_first[16:0])};
+    end else begin
+      sum_scaled = {saturate_sum(sum_first[33:17]), saturate_sum(sum_first[16:0])};
+    end
+  end
+
   // complex product in carry-save form
   logic [31:0] round_constant;
   logic [31:0] sum_second;
@@ -199,7 +215,7 @@ module butterfly_unit (
   assign round_constant = inverse_first ? 32'haaac1000 : 32'haaac0800;
 
   always_ff @(posedge clk) begin
-    sum_second <= sum_first;
+    sum_second <= sum_scaled;
     product_real <= carry_save_product(difference_real, cosine_digits, difference_imag, twiddle_sine_negated_digits, round_constant);
     product_imag <= carry_save_product(difference_real, twiddle_sine_digits, difference_imag, cosine_digits, round_constant);
     inverse_second <= inverse_first;

@@ -221,9 +221,9 @@ module transform_engine #(
   logic [PORTS-1:0][7:0]  bank_read_address;
   logic [PORTS-1:0][31:0] bank_read_data;
   logic [PORTS-1:0][31:0] operand_data;
-  logic [PORTS-1:0]       write_enable;
-  logic [PORTS-1:0][5:0]  write_location;
-  logic [1:0]             write_context;
+  logic [PORTS-1:0]       request_write;
+  logic [PORTS-1:0][5:0]  request_write_location;
+  logic [1:0]             request_write_context;
   logic [PORTS-1:0][31:0] write_data;
   logic [PORTS-1:0]       bank_write_enable;
   logic [PORTS-1:0][7:0]  bank_write_address;
@@ -243,9 +243,9 @@ module transform_engine #(
     .data_location      (data_location),
     .data_zero          (data_zero),
     .operand_data       (operand_data),
-    .write_enable       (write_enable),
-    .write_location     (write_location),
-    .write_context      (write_context),
+    .write_enable       (request_write),
+    .write_location     (request_write_location),
+    .write_context      (request_write_context),
     .write_data         (write_data),
     .bank_write_enable  (bank_write_enable),
     .bank_write_address (bank_write_address),
@@ -393,45 +393,94 @@ module transform_engine #(
     end
   end
 
-  // write sources: butterfly results, null fill words, else the waiting load batch
-  // An unload read decided now is requested two cycles later, after the write
-  // of the operation that is one stage short of the write stage.
-  assign final_written = written_flags.butterfly && written_fields.final_stage;
+  // write requests
+  // The bank of every write is decoded a cycle ahead, so the write cycle only
+  // muxes data under registered selects. A load batch is therefore written no
+  // earlier than the cycle after the one in which it is accepted.
+  logic             load_request;
+  logic [PORTS-1:0] request_butterfly;
+  logic [PORTS-1:0] request_average;
+  logic [PORTS-1:0] request_lower_edge;
+  logic [PORTS-1:0] request_upper_edge;
 
   always_comb begin
-    write_enable = '0;
-    write_location = write_fields.location;
-    write_context = write_fields.region;
-    write_data = '0;
-    load_written = 1'b0;
-    if (write_flags.butterfly) begin
-      write_enable = write_flags.enable;
-      for (int unit = 0; unit < UNITS; unit++) begin
-        write_data[2 * unit] = sum_word[unit];
-        write_data[2 * unit + 1] = difference_word[unit];
-      end
-    end else if (write_flags.fill) begin
-      write_enable = PORTS'(write_fields.fill_mask);
+    request_write = '0;
+    request_write_location = written_fields.location;
+    request_write_context = written_fields.region;
+    request_butterfly = '0;
+    request_average = '0;
+    request_lower_edge = '0;
+    request_upper_edge = '0;
+    load_request = 1'b0;
+    if (written_flags.butterfly) begin
+      request_write = written_flags.enable;
+      request_butterfly = '1;
+    end else if (written_flags.fill) begin
+      request_write = PORTS'(written_fields.fill_mask);
       for (int lane = 0; lane < 4; lane++) begin
-        write_location[lane] = {write_fields.fill_word, 2'(lane)};
-        if (write_fields.fill_word == 4'd0) begin
-          write_data[lane] = fill_average;
-        end else if ({write_fields.fill_word, 2'(lane)} <= 6'd32) begin
-          write_data[lane] = fill_lower_edge;
+        request_write_location[lane] = {written_fields.fill_word, 2'(lane)};
+        if (written_fields.fill_word == 4'd0) begin
+          request_average[lane] = 1'b1;
+        end else if ({written_fields.fill_word, 2'(lane)} <= 6'd32) begin
+          request_lower_edge[lane] = 1'b1;
         end else begin
-          write_data[lane] = fill_upper_edge;
+          request_upper_edge[lane] = 1'b1;
         end
       end
-    end else if (load_pending) begin
-      load_written = 1'b1;
-      write_context = pending_context;
-      write_enable = PORTS'(pending_mask);
+    end else if (load_pending && !load_written) begin
+      load_request = 1'b1;
+      request_write_context = pending_context;
+      request_write = PORTS'(pending_mask);
       for (int lane = 0; lane < 4; lane++) begin
-        write_location[lane] = {pending_word, 2'(lane)};
-        write_data[lane] = pending_data[lane];
+        request_write_location[lane] = {pending_word, 2'(lane)};
       end
     end
   end
+
+  logic [PORTS-1:0] source_butterfly;
+  logic [PORTS-1:0] source_average;
+  logic [PORTS-1:0] source_lower_edge;
+  logic [PORTS-1:0] source_upper_edge;
+
+  always_ff @(posedge engine_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      source_butterfly <= '0;
+      source_average <= '0;
+      source_lower_edge <= '0;
+      source_upper_edge <= '0;
+      load_written <= 1'b0;
+    end else begin
+      source_butterfly <= request_butterfly;
+      source_average <= request_average;
+      source_lower_edge <= request_lower_edge;
+      source_upper_edge <= request_upper_edge;
+      load_written <= load_request;
+    end
+  end
+
+  // write data
+  logic [PORTS-1:0][31:0] result_word;
+
+  for (genvar unit = 0; unit < UNITS; unit++) begin : results
+    assign result_word[2 * unit] = sum_word[unit];
+    assign result_word[2 * unit + 1] = difference_word[unit];
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      write_data[port] = ({32{source_butterfly[port]}} & result_word[port])
+                       | ({32{source_average[port]}} & fill_average)
+                       | ({32{source_lower_edge[port]}} & fill_lower_edge)
+                       | ({32{source_upper_edge[port]}} & fill_upper_edge);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      write_data[lane] = write_data[lane] | ({32{load_written}} & pending_data[lane]);
+    end
+  end
+
+  // An unload read decided now is requested two cycles later, after the write
+  // of the operation that is one stage short of the write stage.
+  assign final_written = written_flags.butterfly && written_fields.final_stage;
 
   // unload batches to the update unit
   assign unload_request = read_flags.unload;
