@@ -338,3 +338,13 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit eac66db. A later change needs a reason from a report, a review or a failing test, and the coverage check of sign-off runs in continuous integration from the freeze on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - f972cb8
+     - The crossbar registers each write's bank enables, addresses and port selects one cycle ahead, and the butterfly's first stage adds without carry-in. A load batch is written one cycle later.
+     - The first routed database missed setup by 3.06 ns at ``slow_1p08V_125C`` on the engine's write path (record of the first full pass).

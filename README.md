@@ -12,15 +12,15 @@ The block is not signed off. The RTL, the testbench, the constraints and the flo
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Sustained symbol time, four contexts | at most 1,120 cycles | 876 cycles | bench run `test=workload`, commit 4cefa61 |
-| Update latency, one context | at most 420 cycles | 357 cycles | bench run `test=latency`, commit 4cefa61 |
+| Sustained symbol time, four contexts | at most 1,120 cycles | 880 cycles | bench run `test=workload`, commit f972cb8 |
+| Update latency, one context | at most 420 cycles | 357 cycles | bench run `test=latency`, commit f972cb8 |
 | Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.185 ns | `make place`, `runs/first_placement.rst` |
 | Cells, final netlist | at most 62,000 | 57,110 after placement, before the clock tree | `make place`, `runs/first_placement.rst` |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 18 of 20 | signoff `mutants`, commit 4cefa61 |
 | Coverage | | 99.6% of lines, 99.1% of branches | signoff `coverage`, commit 4cefa61 |
 | Butterfly units | 2 (3 must elaborate) | 2; 3 synthesizes to 61,612 cells | `runs/synthesis_size.rst` |
 
-The RTL is frozen at commit eac66db. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL is frozen at commit eac66db. Later RTL changes need a reason from a report, a review or a failing test, and `doc/plan.rst` lists them with their reasons (one so far, f972cb8, for the routed setup miss).
 
 ## Tools
 
