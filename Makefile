@@ -92,7 +92,7 @@ build/place/place.odb: build/place/inputs.sha256
 	@cat build/place/summary.txt
 
 check-floorplan: build/place/place.odb
-	$(OPENROAD) -python -no_init -exit flow/check_floorplan.py build/place/place.odb
+	$(OPENROAD) -python -no_init -exit flow/check_floorplan.py $(or $(CHECK_DB),build/place/place.odb)
 
 # Two bad constraint sets, on which check_sdc must stop: the functional one
 # without the llr output delays, which leaves 40 endpoints unconstrained, and
@@ -124,8 +124,9 @@ check-floorplan-bad: build/place/place.odb
 	@grep "lie in the halo of u_engine.u_bank3.u_macro" build/tests/check_floorplan_bad.log
 	@echo "check_floorplan failed on the turned and the moved macro, as it must"
 
+# The signoff target names the final netlist and GDS.
 check-cells: build/synth/channel_tracker.v build/place/place.odb
-	$(PYTHON) flow/check_cells.py build/synth/channel_tracker.v build/place/channel_tracker.v
+	$(PYTHON) flow/check_cells.py build/synth/channel_tracker.v $(or $(CHECK_NETLIST),build/place/channel_tracker.v) $(CHECK_GDS)
 
 # The bad netlist holds one removed cell (sg13g2_nand4_1), which the check must
 # name and fail on.

@@ -116,5 +116,5 @@ signoff: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds build/synth
 	@status=0; \
 	$(SIGNOFF) run signoff/channel_tracker.toml --out $(BUILD)/signoff || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) \
-	  CHECK_DB=$(BUILD)/final/final.odb CHECK_NETLIST=$(BUILD)/final/channel_tracker.v || status=1;) \
+	  CHECK_DB=$(BUILD)/final/final.odb CHECK_NETLIST=$(BUILD)/final/channel_tracker.v CHECK_GDS=$(BUILD)/final/channel_tracker.gds || status=1;) \
 	exit $$status

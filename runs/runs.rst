@@ -72,3 +72,37 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 57,110
      - 904,936
      - ``first_placement.rst``
+   * - first full pass, clock tree
+     - 3890324
+     - clock tree
+     - -0.093
+     - 
+     - 0.016
+     - 
+     - 
+     - 
+     - 
+     - ``first_full_pass.rst``
+   * - first full pass, global route
+     - 3890324
+     - global route
+     - -1.214
+     - -113.1
+     - 0.030
+     - 0
+     - 
+     - 
+     - 
+     - ``first_full_pass.rst``
+   * - first full pass, sign-off
+     - 3890324
+     - GDS, signoff run
+     - -3.061
+     - -246.1
+     - -0.059
+     - 0
+     - 0
+     - 62,564
+     - 971,136
+     - ``first_full_pass.rst``
+
