@@ -110,6 +110,9 @@ eco-gds: $(BUILD)/eco/channel_tracker.gds
 # signoff reads the files that its configuration names under build/, so a
 # private BUILD is signed off only where build/ leads to it. Every check runs,
 # and the target fails afterwards if any of them failed.
+# A sign-off build routes whatever the global route gives, so that every check
+# runs. Development runs keep route.tcl's stop at -0.4 ns.
+signoff: export ROUTE_SETUP_LIMIT = -1000
 signoff: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds build/synth/channel_tracker.v
 	@if [ "$$(realpath $(BUILD)/final/final.odb)" != "$$(realpath build/final/final.odb)" ]; then \
 	  echo "signoff reads build/final/final.odb, which is not $(BUILD)/final/final.odb"; exit 1; fi
