@@ -224,25 +224,29 @@ The configuration crosses to ``clk`` as a held word with a request and acknowled
 Floorplan
 ---------
 
-The outline is a rectangle of 1.4 to 1 at 56% utilization (standard cells and macros over the core). The floorplan stage sizes it from the synthesized cell area, with 20% added for the clock tree, timing repair and hold buffers.
+The outline is a rectangle of 1.4 to 1 at 56% utilization (standard cells and macros over the core). It is sized for the routed cell area of the first full pass (run record "First full pass"), which was 15% above the synthesized area once the clock tree, timing repair, hold buffers and antenna diodes were in.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
-   * - Cells after synthesis, without ABC's buffers
+   * - Cells after synthesis, without ABC's buffers (commit eac66db)
      - 49,472 (7,165 flip-flops), 841,297 um2
-   * - Cells after placement
+   * - Cells after placement (commit f2b244d)
      - 57,110, 904,936 um2
+   * - Cells after routing, without fill (commit 3890324)
+     - 62,564, 971,136 um2
    * - SRAMs (six 256x32, one 256x16)
      - 635,120 um2
-   * - Core, (841,297 x 1.2 + 635,120) / 0.56
-     - 2,936,923 um2, 2,027.52 x 1,447.74 um
+   * - Core, (971,136 + 635,120) / 0.56 on the site and row grid
+     - 2,004.00 x 1,432.62 um, 2,870,970 um2
    * - Die, with a margin of 10.08 um east and west and 11.34 um north and south
-     - 2,047.68 x 1,470.42 um
+     - 2,024.16 x 1,455.30 um, 2,945,760 um2
 
-The figures are from the synthesis and placement of commit f2b244d. The statement of work expects about 31,000 cells. The registers and the wide datapaths of the demapper, the gate and the update unit take the difference (Synthesis size at two and three butterfly units, in the run records), and the ceiling of 62,000 cells holds. The seven SRAMs are horizontal strips in R0 or MX, each with its pin edge toward the logic that uses it. Metal5 is the only signal layer above a macro, so each strip blocks north-south wiring below Metal5, and the gaps between strips are the routing channels.
+The first full pass was built on a core of 2,027.52 x 1,447.74 um, sized from the synthesized area with a 20% allowance, and ended at 54.7%. The statement of work expects about 31,000 cells. The registers and the wide datapaths of the demapper, the gate and the update unit take the difference (Synthesis size at two and three butterfly units, in the run records), and the ceiling of 62,000 cells holds.
+
+The seven SRAMs are horizontal strips in R0 or MX, each with its pin edge toward the logic that uses it. Metal5 is the only signal layer above a macro, so each strip blocks north-south wiring below Metal5, and the gaps between strips are the routing channels.
 
 .. list-table::
    :header-rows: 1

@@ -55,18 +55,19 @@ foreach inst [$block getInsts] {
 }
 set cell_area [expr {$cell_area + $tie_extra}]
 
-# The allowance covers the clock tree and timing repair (15% on this kit),
-# hold buffers and the scan enable tree (5%).
-set allowance 0.20
+# The core is sized for the routed cell area of the first full pass, which
+# was 15% above the synthesized area once the tree, repair, hold buffers and
+# diodes were in.
+set routed_cell_area 971136
 set utilization 0.56
 set aspect 1.4
-set core_area [expr {($cell_area * (1 + $allowance) + $macro_area) / $utilization}]
+set core_area [expr {($routed_cell_area + $macro_area) / $utilization}]
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {$site_width * round(sqrt($core_area * $aspect) / $site_width)}]
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
-puts [format "cells %.0f um2 (ties %.0f) x %.2f, macros %.0f um2, at %.0f%%: core %.0f um2" \
-  $cell_area $tie_extra [expr {1 + $allowance}] $macro_area [expr {100 * $utilization}] $core_area]
+puts [format "cells %.0f um2 synthesized (ties %.0f), %.0f um2 routed, macros %.0f um2, at %.0f%%: core %.0f um2" \
+  $cell_area $tie_extra $routed_cell_area $macro_area [expr {100 * $utilization}] $core_area]
 puts [format "core %.2f x %.2f um" $core_width $core_height]
 
 # outline
