@@ -27,6 +27,19 @@ if {[llength $open_supplies]} {
   error "[llength $open_supplies] supply pins left open: [lrange $open_supplies 0 9]"
 }
 
+# unique names
+# A net with the name of an instance stops Yosys reading the netlist, and the
+# clock fanout split of the tree stage makes such pairs. Those nets take a
+# suffix here.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed after an instance of the same name: $renamed"
+
 # final checks
 check_antennas -report_file $out/antennas.rpt
 check_power_grid -net VDD
