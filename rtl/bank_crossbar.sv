@@ -82,21 +82,21 @@ module bank_crossbar #(
   // to the banks in the write cycle, under registered selects.
   logic [PORTS-1:0]            request_store;
   logic [PORTS-1:0][7:0]       request_store_address;
-  logic [PORTS-1:0][PORTS-1:0] request_port;
+  logic [PORTS*PORTS-1:0]      request_port;
   logic [5:0]                  store_location;
 
   always_comb begin
     store_location = '0;
+    request_port = '0;
     for (int bank = 0; bank < PORTS; bank++) begin
       request_store[bank] = 1'b0;
       request_store_address[bank] = 8'd0;
-      request_port[bank] = '0;
       for (int port = 0; port < PORTS; port++) begin
         store_location = write_location[port];
         if (write_enable[port] && bank_of(store_location) == bank) begin
           request_store[bank] = 1'b1;
           request_store_address[bank] = request_store_address[bank] | {2'b00, write_context, store_location[5:2]};
-          request_port[bank][port] = 1'b1;
+          request_port[bank * PORTS + port] = 1'b1;
         end
       end
     end
@@ -104,7 +104,7 @@ module bank_crossbar #(
 
   logic [PORTS-1:0]            store_enable;
   logic [PORTS-1:0][7:0]       store_address;
-  logic [PORTS-1:0][PORTS-1:0] store_port;
+  logic [PORTS*PORTS-1:0]      store_port;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,7 +125,7 @@ module bank_crossbar #(
     for (int bank = 0; bank < PORTS; bank++) begin
       store_data[bank] = 32'd0;
       for (int port = 0; port < PORTS; port++) begin
-        store_data[bank] = store_data[bank] | ({32{store_port[bank][port]}} & write_data[port]);
+        store_data[bank] = store_data[bank] | ({32{store_port[bank * PORTS + port]}} & write_data[port]);
       end
     end
   end
