@@ -352,3 +352,6 @@ The RTL is frozen at commit eac66db. A later change needs a reason from a report
    * - f972cb8
      - The crossbar registers each write's bank enables, addresses and port selects one cycle ahead, and the butterfly's first stage adds without carry-in. A load batch is written one cycle later.
      - The first routed database missed setup by 3.06 ns at ``slow_1p08V_125C`` on the engine's write path (record of the first full pass).
+   * - 3b87f20
+     - The crossbar's port selects are flat vectors instead of two-dimensional packed arrays, with the same logic.
+     - The four-state simulation of ``make signoff`` at bd3b558 failed, because Icarus Verilog does not accept loop variables as indices into those selects.

@@ -105,4 +105,36 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 62,564
      - 971,136
      - ``first_full_pass.rst``
-
+   * - second pass, first outline
+     - f972cb8
+     - GDS
+     - -2.752
+     - -51.9
+     - -0.052
+     - 0
+     - 0
+     - 62,595
+     - 972,411
+     - ``second_pass.rst``
+   * - second pass, routed-area outline, global route
+     - bd3b558
+     - global route
+     - -0.634
+     - -28.3
+     - 0.005
+     - 0
+     - 
+     - 
+     - 
+     - ``second_pass.rst``
+   * - second pass, routed-area outline, sign-off
+     - bd3b558
+     - GDS, signoff run
+     - -1.105
+     - -30.1
+     - -0.029
+     - 0
+     - 0
+     - 62,447
+     - 965,341
+     - ``second_pass.rst``
