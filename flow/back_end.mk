@@ -8,7 +8,7 @@ GUI_RUN = QT_QPA_PLATFORM=offscreen
 # make targets of the project's own checks, run by the signoff target
 OWN_CHECKS ?= checks check-cells check-floorplan
 
-.PHONY: cts groute route finish gds views eco eco-gds signoff
+.PHONY: cts groute route routed eco finish gds views signoff
 
 # one session for each corner, which is how sign-off times the layout
 define corner_reports
@@ -43,7 +43,7 @@ groute: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/repair.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts/cts.odb)
+	$(call stamp,flow/read_design.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts/cts.odb)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	BUILD=$(BUILD) $(GUI_RUN) $(TIME_STAGE) $(BUILD)/route/time.txt $(OPENROAD_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
@@ -52,15 +52,43 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	@grep "router violations" $(BUILD)/route/route.log
 	@cat $(BUILD)/route/time.txt
 
+# fill and extraction of the routed database
+# The routed stage fills and extracts the detailed route as it came out of the
+# router; its SPEF is what the ECO repairs on.
+routed: $(BUILD)/routed/final.odb
+
+$(BUILD)/routed/inputs.sha256: $(BUILD)/route/route.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/route/route.odb)
+
+$(BUILD)/routed/final.odb: $(BUILD)/routed/inputs.sha256
+	BUILD=$(BUILD) ROUTED=$(BUILD)/route/route.odb FINAL=$(BUILD)/routed $(GUI_RUN) $(TIME_STAGE) $(BUILD)/routed/time.txt \
+	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/routed/finish.log 2>&1 || { tail -20 $(BUILD)/routed/finish.log; exit 1; }
+	$(call corner_reports,$(BUILD)/routed/final.odb,$(BUILD)/routed/channel_tracker,$(BUILD)/routed/corner)
+	@cat $(BUILD)/routed/summary.txt $(BUILD)/routed/time.txt
+
+# engineering change on the routed database
+# eco.tcl repairs the routed database on its extracted parasitics and routes
+# the changed nets again; the final stage then fills and extracts it.
+eco: $(BUILD)/eco/route.odb
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/routed/final.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/routed/final.odb \
+	  $(foreach corner,slow fast,$(BUILD)/routed/channel_tracker_$(corner).spef))
+
+$(BUILD)/eco/route.odb: $(BUILD)/eco/inputs.sha256
+	BUILD=$(BUILD) ECO_IN=$(BUILD)/routed $(TIME_STAGE) $(BUILD)/eco/time.txt $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
+	@cat $(BUILD)/eco/eco_summary.txt $(BUILD)/eco/time.txt
+
 # fill, final database and extraction
 finish: $(BUILD)/final/final.odb
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/sram_clock.tcl constraints/func.sdc $(BUILD)/route/route.odb)
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/route.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco/route.odb)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
-	BUILD=$(BUILD) $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 \
-	  || { tail -20 $(BUILD)/final/finish.log; exit 1; }
+	BUILD=$(BUILD) ROUTED=$(BUILD)/eco/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
+	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -20 $(BUILD)/final/finish.log; exit 1; }
 	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner)
 	@cat $(BUILD)/final/summary.txt $(BUILD)/final/time.txt
 
@@ -89,22 +117,6 @@ views: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds
 	    || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
 	done
 	@ls -l $(BUILD)/views
-
-# engineering change on the final database
-# eco.tcl repairs and reroutes the final database, and finish.tcl then fills
-# and extracts it into eco/ as it does for final/.
-eco: $(BUILD)/eco/final.odb
-
-$(BUILD)/eco/final.odb: $(BUILD)/final/final.odb flow/read_design.tcl flow/repair.tcl flow/eco.tcl flow/finish.tcl
-	@mkdir -p $(BUILD)/eco
-	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/eco/time.txt $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco/eco.log 2>&1 \
-	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
-	BUILD=$(BUILD) ROUTED=$(BUILD)/eco/route.odb FINAL=$(BUILD)/eco $(GUI_RUN) $(OPENROAD_RUN) flow/finish.tcl \
-	  > $(BUILD)/eco/finish.log 2>&1 || { tail -20 $(BUILD)/eco/finish.log; exit 1; }
-	$(call corner_reports,$(BUILD)/eco/final.odb,$(BUILD)/eco/channel_tracker,$(BUILD)/eco/corner)
-	@cat $(BUILD)/eco/eco_summary.txt $(BUILD)/eco/summary.txt $(BUILD)/eco/time.txt
-
-eco-gds: $(BUILD)/eco/channel_tracker.gds
 
 # sign-off
 # signoff reads the files that its configuration names under build/, so a

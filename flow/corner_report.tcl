@@ -11,6 +11,7 @@ read_sdc constraints/func.sdc
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
+  set_wire_rc -clock -layer Metal4
   estimate_parasitics -placement
 }
 

@@ -4,7 +4,14 @@ file mkdir $build/cts
 set design_file $build/place/place.odb
 source flow/read_design.tcl
 source flow/repair.tcl
+source flow/sram_clock.tcl
 read_sdc constraints/func.sdc
+
+# clock wires
+# The platform estimates clock wires at 2.5 ohm/um, while the router takes the
+# long clock nets to Metal4 and Metal5 at about 0.65. The SRAM branch came out
+# up to 0.2 ns faster than estimated, so clock wires are estimated as Metal4.
+set_wire_rc -clock -layer Metal4
 
 # electrical repair
 # Placement can leave long nets on small drivers, such as a buf_1 that drove
@@ -12,15 +19,6 @@ read_sdc constraints/func.sdc
 # below: repair_design crashed in dbNetwork after them in the same session.
 estimate_parasitics -placement
 repair_design
-
-proc add_buffer {name master input output x y} {
-  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-  [$inst findITerm A] connect $input
-  [$inst findITerm X] connect $output
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  return $inst
-}
 
 # sram clock branch
 # Each macro gets a leaf buffer 25 um off its clock pins, and the leaves hang
@@ -122,6 +120,61 @@ while {$found} {
 }
 puts "sram branch: removed $removed buffers of the old paths"
 
+# The builder's own buffers between sram_clock_root and the leaves balanced
+# the leaves against the registers and hung an east leaf on the west branch,
+# so that the leads spread from 0.70 to 0.84 ns with no way to raise the low
+# ones. They are replaced by one buf_8 for the leaves of each half of the die,
+# at their centre, so that every leaf starts early and the lead is then set by
+# delay cells alone.
+set branch {}
+foreach leaf $leaves {
+  set driver [driver_of [[$leaf findITerm A] getNet]]
+  while {$driver ne "NULL" && $driver ne $sram_root} {
+    lappend branch $driver
+    set driver [driver_of [[$driver findITerm A] getNet]]
+  }
+  [$leaf findITerm A] disconnect
+}
+set dummies 0
+foreach inst [lsort -unique $branch] {
+  set output [[$inst findITerm X] getNet]
+  foreach pin [$output getITerms] {
+    set load [$pin getInst]
+    if {[string match clkload* [$load getName]]} {
+      odb::dbInst_destroy $load
+      incr dummies
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+foreach side {west east} {
+  set group {}
+  set sum_x 0
+  set sum_y 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    if {($x < $middle) == ($side eq "west")} {
+      lappend group $leaf
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $group]} {
+    continue
+  }
+  set side_net [odb::dbNet_create $block sram_clock_$side]
+  $side_net setSigType CLOCK
+  add_buffer sram_clock_${side}_buffer sg13g2_buf_8 [[$sram_root findITerm X] getNet] $side_net \
+    [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  foreach leaf $group {
+    [$leaf findITerm A] connect $side_net
+  }
+}
+puts "sram branch: [llength [lsort -unique $branch]] buffers and $dummies dummy loads of the builder replaced by two buffers"
+
 # clock fanout
 # On a small gated tree the builder leaves out the buffers of the short
 # branches, so that its root drove 32 leaf buffers on the pclk side. Any clock
@@ -160,7 +213,7 @@ proc split_clock_net {net} {
     for {set start 0} {$start < [llength $column]} {incr start 8} {
       set group [lrange $column $start [expr {$start + 7}]]
       set index 0
-      while {[$block findInst [$net getName]_split$index] ne "NULL"} {
+      while {[$block findInst [$net getName]_split_buffer$index] ne "NULL"} {
         incr index
       }
       set output [odb::dbNet_create $block [$net getName]_split$index]
@@ -175,7 +228,7 @@ proc split_clock_net {net} {
         incr sum_y $y
       }
       set count [llength $group]
-      add_buffer [$net getName]_split$index sg13g2_buf_4 $net $output \
+      add_buffer [$net getName]_split_buffer$index sg13g2_buf_4 $net $output \
         [expr {$sum_x / $count}] [expr {$sum_y / $count}]
       incr added
     }
@@ -199,54 +252,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # sram lead
-source flow/sram_clock.tcl
-
-# Each leaf is delayed by buf_1 cells (about 75 ps each at the slow corner)
-# until its macros lead the register mean by 0.80 to 0.90 ns there. The lead
-# gives the read more time and covers the macros' input hold.
-set target_lead 0.85
-set step 0.075
-proc delay_leaf {leaf count} {
-  set block [ord::get_db_block]
-  set unit [regsub {\.clock_buffer$} [$leaf getName] {}]
-  set input [$leaf findITerm A]
-  set net [$input getNet]
-  $input disconnect
-  set index 0
-  while {[$block findInst $unit.clock_delay$index] ne "NULL"} {
-    incr index
-  }
-  for {} {$count > 0} {incr count -1} {
-    set output [odb::dbNet_create $block $unit.clock_delayed$index]
-    add_buffer $unit.clock_delay$index sg13g2_buf_1 $net $output {*}[$leaf getLocation]
-    set net $output
-    incr index
-  }
-  for {} {$count < 0 && $index > 0} {incr count} {
-    incr index -1
-    set delay [$block findInst $unit.clock_delay$index]
-    set net [[$delay findITerm A] getNet]
-    set output [[$delay findITerm X] getNet]
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $output
-  }
-  $input connect $net
-}
-
-for {set pass 0} {$pass < 3} {incr pass} {
-  set leads [sram_leads slow]
-  set changed 0
-  foreach leaf $leaves {
-    set unit [regsub {\.clock_buffer$} [$leaf getName] {}]
-    set lead [dict get $leads $unit.u_macro/A_CLK]
-    if {$lead < 0.81 || $lead > 0.89} {
-      delay_leaf $leaf [expr {int(round(($lead - $target_lead) / $step))}]
-      incr changed
-    }
-  }
-  if {!$changed} {
-    break
-  }
+tune_sram_leads {
   detailed_placement
   estimate_parasitics -placement
 }

@@ -1,14 +1,20 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-set signoff_out [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "$build/signoff"}]
 file mkdir $build/eco
 
+# options
 # ECO_CORNERS=fast repairs hold as sign-off sees it, with only the fast corner
 # loaded. With both corners, the reference register of the port budgets can
 # differ from sign-off's, which left input hold about 0.04 ns short.
+# ECO_SDC=constraints/shift.sdc repairs hold in shift mode, where rst_n is timed
+# as a synchronous input. One session takes one mode, since port delays with a
+# reference pin can't be replaced. ECO_IN names the folder of the database and
+# SPEF to start from, such as the eco folder of an earlier round.
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
-set design_file $build/final/final.odb
+set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/func.sdc"}]
+set start [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build/routed"}]
+set design_file $start/final.odb
 source flow/read_design.tcl
-source flow/repair.tcl
+source flow/sram_clock.tcl
 
 # routing adjustments
 set_global_routing_layer_adjustment Metal2 0.65
@@ -16,15 +22,16 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # parasitics
-# Sign-off's own parasitics are read where a run left them, and the final
-# stage's SPEF otherwise. Nets that the ECO adds are estimated.
+# The routed stage's SPEF of each corner. The placement estimate goes first, so
+# that nets that the ECO changes are estimated from placement, since estimates
+# from the global routes stop at GRT-0703 on a routed database. Fill and wires
+# are removed only after the last repair, because a database changed outside
+# the resizer makes it stop at EST-0104.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $sdc
+estimate_parasitics -placement
 foreach corner $corners {
-  set spef [lindex [glob -nocomplain $signoff_out/*/parasitics/$corner_name($corner).spef] 0]
-  if {$spef eq ""} {
-    set spef $build/final/channel_tracker_$corner.spef
-  }
+  set spef $start/channel_tracker_$corner.spef
   puts "parasitics $corner: $spef"
   read_spef -corner $corner $spef
 }
@@ -57,12 +64,186 @@ foreach net [$block getNets] {
   }
 }
 
+# sram lead
+# The lead is tuned again on extracted parasitics, since the long nets of the
+# branch came out up to 0.2 ns faster than their estimate. This comes ahead of
+# incremental global routing, which stops at GRT-0703 where a buffer of a
+# routed net is removed. The nets changed here are marked for it below.
+if {"slow" in $corners} {
+  puts "sram lead before: [lindex [sram_report slow] 1]"
+  tune_sram_leads {}
+  puts "sram lead after: [lindex [sram_report slow] 1]"
+}
+
+# clock slew
+# A leaf net of the tree can run around a macro, as one from above u_bank3 to
+# flops below it did (230 fF, 0.24 ns at the typical corner against 0.15). The
+# flops of such a net that lie over 100 um from its driver get a buf_8 at their
+# centre. 0.18 ns at the slow corner stands for the typical limit.
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set flops {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } elseif {[[[$pin getInst] getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+      lappend flops $pin
+    }
+  }
+  if {$driver eq "" || ![llength $flops]} {
+    continue
+  }
+  set worst 0.0
+  foreach pin $flops {
+    set worst [expr {max($worst, [get_property [get_pins [[$pin getInst] getName]/CLK] slew_max])}]
+  }
+  if {$worst <= 0.18} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x0 y0
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin $flops {
+    lassign [[$pin getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > 100 * $dbu} {
+      lappend far [get_pins [[$pin getInst] getName]/CLK]
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  if {![llength $far]} {
+    puts [format "clock slew: %s %.3f ns, no flop far from the driver" [$net getName] $worst]
+    continue
+  }
+  set x [expr {double($sum_x) / [llength $far] / $dbu}]
+  set y [expr {double($sum_y) / [llength $far] / $dbu}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins $far -location [list $x $y] \
+    -buffer_name [$net getName]_far_buffer -net_name [$net getName]_far
+  puts [format "clock slew: %s %.3f ns, %d flops moved behind a buffer" [$net getName] $worst [llength $far]]
+  incr split
+}
+puts "clock slew: $split nets split"
+
+# sram pins
+# repair_design leaves the macros' pins alone, and the routed nets broke their
+# limits: 0.75 ns of slew at B_DIN[27] of u_bank2 against 0.595, and 85 fF at
+# an A_DOUT pin against 64. An input over 0.5 ns at the slow corner gets a
+# buf_4 of its own beside the pin, and an output whose loads lie over 100 um
+# away drives them through a buf_4 beside it.
+set sram_buffers 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set macro_box [$macro getBBox]
+  foreach pin [$macro getITerms] {
+    set net [$pin getNet]
+    set name [$macro getName]/[[$pin getMTerm] getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *_CLK $name]} {
+      continue
+    }
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
+      set y [expr {[$macro_box yMin] - 25 * $dbu}]
+    } else {
+      set y [expr {[$macro_box yMax] + 21 * $dbu}]
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {[$pin isInputSignal]} {
+      if {[get_property [get_pins $name] slew_max] > 0.5} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [get_pins $name] -location $location \
+          -buffer_name [$macro getName]_input_buffer$sram_buffers -net_name [$macro getName]_input$sram_buffers
+        incr sram_buffers
+      }
+    } elseif {[$pin isOutputSignal]} {
+      set far 0
+      foreach load [$net getITerms] {
+        lassign [[$load getInst] getLocation] load_x load_y
+        if {$load ne $pin && abs($load_x - $x) + abs($load_y - $y) > 100 * $dbu} {
+          set far 1
+        }
+      }
+      if {$far} {
+        insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location $location \
+          -buffer_name [$macro getName]_output_buffer$sram_buffers -net_name [$macro getName]_output$sram_buffers
+        incr sram_buffers
+      }
+    }
+  }
+}
+puts "sram pins: $sram_buffers buffers"
+
+# reset synchronizers
+# In shift mode rst_n and presetn are timed as inputs of their clocks, and the
+# synchronizers' own flops, whose reset pins the ports drive through their
+# input buffers only, missed removal by 0.008 ns at the fast corner in the
+# second full pass. The flow's hold repair runs in the functional mode, where
+# these ports have no hold check, so two buf_1 cells go between each port's
+# buffer and its synchronizer's reset pins (the delay cells are not on the
+# approved list). Recovery from these ports has over 7 ns to spare in either
+# mode.
+proc port_of_net {net} {
+  while {$net ne "NULL"} {
+    foreach port [$net getBTerms] {
+      return [$port getName]
+    }
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+set reset_delays 0
+foreach net [$block getNets] {
+  set port [port_of_net $net]
+  if {$port ni {rst_n presetn}} {
+    continue
+  }
+  set pins {}
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "RESET_B"} {
+      lappend pins [get_pins [[$pin getInst] getName]/RESET_B]
+    }
+  }
+  if {![llength $pins]} {
+    continue
+  }
+  foreach stage {1 2} {
+    insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $pins \
+      -buffer_name ${port}_removal_delay$stage -net_name ${port}_delayed$stage
+  }
+  puts "reset synchronizer: [llength $pins] reset pins behind ${port}_removal_delay1 and 2"
+  incr reset_delays
+}
+if {$reset_delays != 2} {
+  error "reset synchronizer: $reset_delays ports delayed, two expected"
+}
+
 # repair
-remove_fillers
+# No buffer is removed here either, for the same reason, and setup repair
+# does not buffer, since it strung 40 buf_1 cells in series on one path and
+# such chains can't be taken out here. Long nets are left to repair_design: a
+# gate of drive 1 whose net ran around a macro had 1.8 ns of slew, within its
+# 2.5 ns limit but 1.4 ns of delay, so slews are repaired to 1.0 ns on the
+# extracted parasitics, as at placement.
 global_route -start_incremental
 if {"slow" in $corners} {
+  set_max_transition 1.0 [current_design]
   repair_design
-  repair_setup -repair_tns 100 -verbose
+  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 }
 if {"fast" in $corners} {
   repair_timing -hold -hold_margin 0.03 -verbose
@@ -71,6 +252,7 @@ if {"fast" in $corners} {
 # placement of new and resized cells
 # The other cells are locked while the new ones are legalized, so that only
 # these move.
+remove_fillers
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -90,6 +272,8 @@ check_placement -verbose
 puts "eco: [llength $changed] new or resized cells"
 
 # wires of the touched nets
+# Reconnecting a pin marks the net for incremental global routing, which the
+# lead tuning ran ahead of.
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -109,6 +293,11 @@ foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    set pin [lindex [$net getITerms] 0]
+    if {$pin ne ""} {
+      $pin disconnect
+      $pin connect $net
+    }
     incr touched
   }
 }
@@ -121,6 +310,34 @@ detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
   detailed_route {*}$route_args
+}
+
+# unrouted nets
+# Some nets of the edits came out of incremental routing with no wire, such as
+# a net between two abutting delay cells, and marking them again did not help.
+# A full global route then gives every net its guide, and the detailed router
+# keeps the wires that are there.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+set open_nets [unrouted_nets]
+if {[llength $open_nets]} {
+  puts "unrouted nets: [lmap net $open_nets {$net getName}]"
+  global_route
+  detailed_route {*}$route_args
+  set open_nets [unrouted_nets]
+  if {[llength $open_nets]} {
+    write_db $build/eco/route_failed.odb
+    error "nets left without wires: [lmap net $open_nets {$net getName}]"
+  }
 }
 check_antennas -report_file $build/eco/antennas.rpt
 

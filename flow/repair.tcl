@@ -1,11 +1,10 @@
 # Setup repair in two passes. One rebuffer call can string 50 buf_1 cells in
-# series at one spot, on a branch that repair_timing then cannot mend, and
-# legalizing them cost 1 ns after the tree. After the first pass such chains
-# are removed by name, since remove_buffers without names strips every buffer,
-# the clock tree too. A link is a rebuffer cell whose only load is another
-# buffer within 30 um, and only runs of 4 links or more go: at global route,
-# removing the shorter ones as well took the worst slack from -0.32 to -0.60.
-# The second pass sizes, swaps pins and clones only.
+# series at one spot, which cost 1 ns once they were legalized. After the
+# first pass, runs of 10 or more links (a rebuffer cell whose only load is a
+# buffer within 30 um) are removed by name, since remove_buffers without names
+# strips every buffer, the clock tree too. Shorter runs stay, because removing
+# runs of 4 at global route cost 0.5 ns that the second pass, which only sizes,
+# swaps pins and clones, did not win back.
 proc repair_setup {args} {
   set block [ord::get_db_block]
   set limit [expr {30 * [$block getDbUnitsPerMicron]}]
@@ -44,7 +43,7 @@ proc repair_setup {args} {
     while {[dict exists $next [lindex $chain end]] && [dict exists $next [dict get $next [lindex $chain end]]]} {
       lappend chain [dict get $next [lindex $chain end]]
     }
-    if {[llength $chain] >= 4} {
+    if {[llength $chain] >= 10} {
       lappend links {*}$chain
     }
   }

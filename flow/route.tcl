@@ -3,7 +3,6 @@ file mkdir $build/route
 
 set design_file $build/cts/cts.odb
 source flow/read_design.tcl
-source flow/repair.tcl
 
 # routing adjustments
 set adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -79,9 +78,15 @@ set before_repair [slack_line]
 puts "global route, before repair: $before_repair"
 
 # timing repair on routed parasitics
+# The chains of the first pass are kept here. Removing them cost 0.5 ns that
+# a second pass did not win back, and once stopped the repair at DRT-9419.
+# Slews are repaired to 1.0 ns as at placement, since the SDC gives back the
+# Liberty limit of 2.5 ns, and a nor3_1 on a net routed around u_bank2 then
+# kept a 1.8 ns slew and 1.5 ns of delay on the worst path.
 global_route -start_incremental
+set_max_transition 1.0 [current_design]
 repair_design
-repair_setup -repair_tns 0 -verbose
+repair_timing -setup -repair_tns 0 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt

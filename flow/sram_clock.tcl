@@ -1,3 +1,12 @@
+proc add_buffer {name master input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 proc sram_clock_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -67,4 +76,71 @@ proc sram_report {corner} {
       [regsub {\.u_macro$} $macro {}] [dict get $leads $name] $hold $hold_pin $setup $read]
   }
   return $lines
+}
+
+# lead tuning
+# Each leaf is delayed by buf_1 cells (about 75 ps each at the slow corner)
+# until its macros lead the register mean by 0.80 to 0.90 ns there. A step
+# puts a buf_4 behind the macros' driver and turns that driver into a buf_1,
+# so that only the leaf's short nets change, the long net keeps its parasitics
+# in an ECO, and a buf_4 still drives the clock pins.
+proc macro_clock_driver {unit} {
+  set net [[[[ord::get_db_block] findInst $unit.u_macro] findITerm A_CLK] getNet]
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  error "$unit.u_macro has no clock driver"
+}
+
+proc delay_leaf {unit count} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [[$block findInst $unit.clock_buffer] getLocation] x y
+  set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  for {} {$count > 0} {incr count -1} {
+    set driver [macro_clock_driver $unit]
+    set index 0
+    while {[$block findInst $unit.clock_delay$index] ne "NULL"} {
+      incr index
+    }
+    set net [[$driver findITerm X] getNet]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -buffer_name $unit.clock_delay$index \
+      -net_name $unit.clock_delayed$index -location $location
+    replace_cell [$driver getName] sg13g2_buf_1
+  }
+  if {$count < 0} {
+    set delays {}
+    foreach inst [$block getInsts] {
+      if {[string match $unit.clock_delay* [$inst getName]]} {
+        lappend delays [$inst getName]
+      }
+    }
+    set delays [lsort -dictionary $delays]
+    set delays [lrange $delays [expr {max(0, [llength $delays] + $count)}] end]
+    if {[llength $delays]} {
+      remove_buffers {*}$delays
+    }
+    set driver [macro_clock_driver $unit]
+    if {[[$driver getMaster] getName] ne "sg13g2_buf_4"} {
+      replace_cell [$driver getName] sg13g2_buf_4
+    }
+  }
+}
+
+proc tune_sram_leads {update} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set changed 0
+    dict for {name lead} [sram_leads slow] {
+      if {[string match */A_CLK $name] && ($lead < 0.81 || $lead > 0.89)} {
+        delay_leaf [regsub {\.u_macro/A_CLK$} $name {}] [expr {int(round(($lead - 0.85) / 0.075))}]
+        incr changed
+      }
+    }
+    if {!$changed} {
+      break
+    }
+    uplevel #0 $update
+  }
 }

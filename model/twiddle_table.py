@@ -2,8 +2,9 @@
 """Print rtl/twiddle_table.sv, the twiddle case table of the transform engine.
 
 C(m) = floor(4096 cos(2 pi m / 64) + 0.5) and S(m) = floor(4096 sin(2 pi m / 64) + 0.5)
-for m = 0 to 31, as 14-bit two's complement constants. The table also holds -S(m), so
-that the butterfly needs no negation for either direction.
+for m = 0 to 31, as 14-bit two's complement constants. The table also holds -S(m),
+which the transform engine leaves unconnected, since the butterfly now flips the
+sign of its recoded sine digits for the inverse direction.
 
     python3 model/twiddle_table.py > rtl/twiddle_table.sv
 """
