@@ -179,6 +179,39 @@ foreach macro [$block getInsts] {
 }
 puts "sram pins: $sram_buffers buffers"
 
+# long routes
+# The resizer plans its buffers on placement estimates, which take a net
+# routed around a macro as straight, so repair_design left such nets alone
+# (an a21oi_1 south of u_bank2 drove 332 fF to loads north of it, with 4 ns
+# of slew). Every driver whose loads see over 1.0 ns on the extracted
+# parasitics gets a buf_8 beside it, ahead of any repair.
+set slow_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  set worst 0.0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    } elseif {[$pin isInputSignal]} {
+      set worst [expr {max($worst, [get_property [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] slew_max])}]
+    }
+  }
+  if {$driver ne "" && ![[$driver getInst] isBlock] && $worst > 1.0} {
+    lappend slow_nets [list $net $driver]
+  }
+}
+set index 0
+foreach item $slow_nets {
+  lassign $item net driver
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [lmap value [[$driver getInst] getLocation] {
+    expr {double($value) / $dbu}}] -buffer_name slew_buffer$index -net_name slew_net$index
+  incr index
+}
+puts "long routes: [llength $slow_nets] nets over 1.0 ns buffered at their drivers"
+
 # reset synchronizers
 # In shift mode rst_n and presetn are timed as inputs of their clocks, and the
 # synchronizers' own flops, whose reset pins the ports drive through their
@@ -243,6 +276,7 @@ global_route -start_incremental
 if {"slow" in $corners} {
   set_max_transition 1.0 [current_design]
   repair_design
+
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 }
 if {"fast" in $corners} {
