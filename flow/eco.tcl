@@ -132,9 +132,10 @@ puts "clock slew: $split nets split"
 # sram pins
 # repair_design leaves the macros' pins alone, and the routed nets broke their
 # limits: 0.75 ns of slew at B_DIN[27] of u_bank2 against 0.595, and 85 fF at
-# an A_DOUT pin against 64. An input over 0.5 ns at the slow corner gets a
+# an A_DOUT pin against 64. An input over 0.45 ns at the slow corner gets a
 # buf_4 of its own beside the pin, and an output whose loads lie over 100 um
-# away drives them through a buf_4 beside it.
+# away drives them through a buf_4 beside it. Sign-off read 0.596 ns on a pin
+# that this extraction left under 0.5, hence the margin.
 set sram_buffers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
@@ -156,7 +157,7 @@ foreach macro [$block getInsts] {
     }
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     if {[$pin isInputSignal]} {
-      if {[get_property [get_pins $name] slew_max] > 0.5} {
+      if {[get_property [get_pins $name] slew_max] > 0.45} {
         insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [get_pins $name] -location $location \
           -buffer_name [$macro getName]_input_buffer$sram_buffers -net_name [$macro getName]_input$sram_buffers
         incr sram_buffers
