@@ -121,7 +121,9 @@ views: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds
 # sign-off
 # signoff reads the files that its configuration names under build/, so a
 # private BUILD is signed off only where build/ leads to it. Every check runs,
-# and the target fails afterwards if any of them failed.
+# and the target fails afterwards if any of them failed. SIGNOFF_ARGS=--record
+# writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
 # A sign-off build routes whatever the global route gives, so that every check
 # runs. Development runs keep route.tcl's stop at -0.4 ns.
 signoff: export ROUTE_SETUP_LIMIT = -1000
@@ -129,7 +131,7 @@ signoff: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds build/synth
 	@if [ "$$(realpath $(BUILD)/final/final.odb)" != "$$(realpath build/final/final.odb)" ]; then \
 	  echo "signoff reads build/final/final.odb, which is not $(BUILD)/final/final.odb"; exit 1; fi
 	@status=0; \
-	$(SIGNOFF) run signoff/channel_tracker.toml --out $(BUILD)/signoff || status=1; \
+	$(SIGNOFF) run signoff/channel_tracker.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff || status=1; \
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory --keep-going $(OWN_CHECKS) \
 	  CHECK_DB=$(BUILD)/final/final.odb CHECK_NETLIST=$(BUILD)/final/channel_tracker.v CHECK_GDS=$(BUILD)/final/channel_tracker.gds || status=1;) \
 	exit $$status
