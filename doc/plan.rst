@@ -274,6 +274,8 @@ The seven SRAMs are horizontal strips in R0 or MX, each with its pin edge toward
 
 The engine fills the channel between the bank rows. The band above the second bank row holds, from west to east, the bin input and scheduler, the demapper, the gate and the LLR output, and the update unit sits north of the gap between ``u_bank2`` and ``u_bank3``. That gap is the only channel to the engine and stays clear under a soft blockage. Bins enter on the west edge, LLRs leave on the east edge, and APB, clocks, resets and scan are on the north edge. Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal straps that cross the SRAM supply pins on Metal4, and TopMetal1 vertical straps that carry the block's supply pins. TopMetal2 is left to the chip.
 
+The placed database does not yet follow this plan for the engine. At the channel of 235 um the placer spreads the engine at the same density as the band, so about 96,000 of its 281,000 um2 lie north of the second bank row, and its nets to the channel are routed around the macros. The flow buffers those nets at global route and in the ECO, and the remaining setup miss is on such a crossing (run record "Third full pass"). A fence that keeps the engine in a 360 um channel removed the crossings but overflowed global routing, so the floorplan is open.
+
 The SRAM clock pins are driven from an early branch of the core clock tree, so that they lead the register clock by 0.8 to 0.9 ns at the slow corner. The lead gives the 5.3 ns read more room and covers the macros' input hold, since the approved list has no delay cell.
 
 The lead follows from the 256x32 macro's Liberty tables at the slow corner (``slow_1p08V_125C``).

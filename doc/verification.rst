@@ -220,7 +220,7 @@ A simulation without delays cannot tear the held word, so S6 shows the values th
 Mutants
 -------
 
-The mutant check of sign-off (default seed, twelve runs) caught 26 of 30 mutants drawn over all modules and 18 of 20 in control logic, against bars of 26 and 14. Two further control mutants were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode. Each survivor below was rebuilt as a faulty copy of the RTL and put through all twelve runs, which all passed. None of them changes a result that the specification fixes, so they stay listed.
+The mutant check of sign-off (default seed, twelve runs) caught 26 of 30 mutants drawn over all modules and 18 of 20 in control logic, against bars of 26 and 14, in the sign-off run of ab34e37 as before. One further mutant of the first draw and two of the control draw were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode. Each survivor below was rebuilt as a faulty copy of the RTL and put through all twelve runs, which all passed. None of them changes a result that the specification fixes, so they stay listed.
 
 .. list-table::
    :header-rows: 1
@@ -251,7 +251,7 @@ The mutant check of sign-off (default seed, twelve runs) caught 26 of 30 mutants
 Coverage
 --------
 
-The coverage check of sign-off over the twelve runs reached 1,445 of 1,451 lines (99.6%) and 462 of 466 branches (99.1%). No exclusion is in force. The points below were not counted as reached.
+The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines (99.6%) and 464 of 468 branches (99.1%) in the sign-off run of ab34e37. No exclusion is in force. The points below were not counted as reached.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ The coverage check of sign-off over the twelve runs reached 1,445 of 1,451 lines
 Gate-level simulation
 ---------------------
 
-The gatesim check of sign-off ran the twelve runs on the synthesized netlist, from three random starts and from all ones, and all 48 simulations passed. The bench reaches nothing inside the design, so it runs on a netlist without change. The final netlist and the equivalence check of the final netlist against the synthesized one need the routed database, which did not exist yet, so neither was run.
+The gatesim check of sign-off runs the twelve runs on the synthesized and on the final netlist, each from three random starts and from all ones. In the sign-off run of ab34e37 all 96 simulations passed, and the equivalence check of the final netlist against the synthesized one passed with scan held off (``scan_en`` and ``test_mode`` at 0, the scan outputs not compared). The bench reaches nothing inside the design, so it runs on either netlist without change.
 
 Model tests
 -----------

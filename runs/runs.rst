@@ -138,3 +138,80 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 62,447
      - 965,341
      - ``second_pass.rst``
+   * - third pass, b353bb6 rerun
+     - b353bb6
+     - GDS, signoff run
+     - -2.420
+     - -76.3
+     - -0.039
+     - 0
+     - 0
+     - 62,261
+     - 967,177
+     - ``third_pass.rst``
+   * - third pass, ECO without the global-route slew cap
+     - working tree before 23e487d
+     - GDS, signoff run
+     - -1.913
+     - -38.1
+     - 0.018
+     - 0
+     - 0
+     - 62,080
+     - 967,026
+     - ``third_pass.rst``
+   * - third pass, global-route slew cap, global route
+     - 23e487d
+     - global route
+     - -0.749
+     - -36.3
+     - -0.029
+     - 0
+     - 
+     - 
+     - 
+     - ``third_pass.rst``
+   * - third pass, global-route slew cap
+     - 23e487d
+     - GDS, signoff run
+     - -0.396
+     - -2.2
+     - 0.020
+     - 0
+     - 0
+     - 62,363
+     - 971,007
+     - ``third_pass.rst``
+   * - engine fence, 360 um channel
+     - 23e487d and a trial patch
+     - global route
+     - 
+     - 
+     - 
+     - 118
+     - 
+     - 
+     - 
+     - ``third_pass.rst``
+   * - engine fence, south gap blocked
+     - 23e487d and a trial patch
+     - global route
+     - 
+     - 
+     - 
+     - 3,415
+     - 
+     - 
+     - 
+     - ``third_pass.rst``
+   * - third pass, ECO long-route buffers
+     - ab34e37
+     - GDS, signoff run
+     - -0.297
+     - -1.1
+     - -0.0002
+     - 0
+     - 0
+     - 62,464
+     - 973,518
+     - ``third_pass.rst``
