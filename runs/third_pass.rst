@@ -110,4 +110,4 @@ The tree sets the lead on estimates, and routing moved it. In the 23e487d run th
 Not done
 --------
 
-The lead of the banks, the crossing of ``u_bank2`` by butterfly logic, and a floorplan that keeps the engine in the channel without congestion stay open. A second ECO round was not tried. The ECO's incremental global route gives no guide to the nets that the ECO creates before it starts (65 at ab34e37), so a full global route and another detailed route follow, and the ECO took 1,390 s in all. The hand-off views of ``make views`` were written on the 23e487d database only and were not compared with sign-off's timing. The flow's extraction scales the nominal rules by 1.11 and 0.89 for the slow and fast corners. Its slack came within 6 ps of sign-off's in the 23e487d run, and it has not been compared with sign-off's parasitics in any other way.
+The lead of the banks, the crossing of ``u_bank2`` by butterfly logic, and a floorplan that keeps the engine in the channel without congestion stay open. A second ECO round on the ab34e37 database, run as a trial outside the flow, changed 27 cells and rerouted 67 nets. By the flow's extraction it took TNS from -0.901 to -0.384 ns and hold to +0.038 ns, cleared every setup miss but four, and left the worst path at -0.340 ns, 0.048 ns worse, since the rerouted nets of that path came out slower. It was not adopted and not signed off. The ECO's incremental global route gives no guide to the nets that the ECO creates before it starts (65 at ab34e37), so a full global route and another detailed route follow, and the ECO took 1,390 s in all. The hand-off views of ``make views`` were written on the 23e487d database only and were not compared with sign-off's timing. The flow's extraction scales the nominal rules by 1.11 and 0.89 for the slow and fast corners. Its slack came within 6 ps of sign-off's in the 23e487d run, and it has not been compared with sign-off's parasitics in any other way.
