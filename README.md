@@ -17,7 +17,7 @@ The block is not signed off. `make signoff` builds every stage to GDS, repairs t
 | Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.193 ns | `make signoff`, commit b353bb6 (`runs/third_pass.rst`) |
 | Setup and hold at every corner, routed | no miss | setup -0.297 ns, hold -0.0002 ns | signoff, commit ab34e37, `runs/third_pass.rst` |
 | SRAM clock lead at `slow_1p08V_125C` | 0.8 to 0.9 ns, clock slew under 0.15 ns | 0.725 to 0.829 ns, slew 0.100 ns (flow's extraction) | final stage, commit ab34e37 |
-| Cells | at most 62,000 | 49,693 logic cells after synthesis, buffers and ties aside (signoff `size`); 62,464 standard cells in the final database without fill | signoff, commit ab34e37 |
+| Cells | at most 62,000 | 49,693 logic cells after synthesis, buffers and ties aside, as signoff `size` counts them against this ceiling; the final database holds 62,464 standard cells without fill, buffers, ties and diodes included | signoff, commit ab34e37 |
 | DRC and LVS | clean | clean (862 KLayout rules) | signoff, commit ab34e37 |
 | Mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 18 of 20 | signoff `mutants`, commit ab34e37 |
 | Coverage | at least 90% of lines and branches | 99.6% of lines, 99.1% of branches | signoff `coverage`, commit ab34e37 |
