@@ -97,3 +97,10 @@ max = 1120
 [[goal]]
 figure = "bench_update_latency"    # FIGURE update_latency: one context, no contention
 max = 420
+
+# outline: a 1.4:1 rectangle at 56% utilization (standard cells and macros
+# over the core), from the routed cell area of the first full pass; the die is
+# 2,024.16 x 1,455.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 2946000
