@@ -22,10 +22,10 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 PREFIX_ADDERS = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 TIMED = /usr/bin/time -f %e -o
 
-.PHONY: all library synth synth-3units floorplan pdn place check-sdc-bad check-floorplan check-floorplan-bad check-cells check-cells-bad FORCE
+.PHONY: all library synth synth-3units floorplan pdn place place-groute check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad check-cells check-cells-bad FORCE
 .DELETE_ON_ERROR:
 
-all: place check-floorplan check-cells
+all: place check-floorplan check-engine-region check-cells
 
 # A stage reruns only when the hash of its inputs changes, since each stamp is
 # rewritten only then. Each stamp is taken after the stages that it hashes.
@@ -91,6 +91,11 @@ build/place/place.odb: build/place/inputs.sha256
 	QT_QPA_PLATFORM=offscreen $(TIMED) build/place/seconds $(OPENROAD_RUN) flow/place.tcl > build/place/place.log 2>&1 || { tail -20 build/place/place.log; exit 1; }
 	@cat build/place/summary.txt
 
+# global route of the placed database, to judge a floorplan before the tree
+place-groute: build/place/place.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/place_groute.tcl > build/place/groute.log 2>&1 || { tail -20 build/place/groute.log; exit 1; }
+	@cat build/place/groute_summary.txt
+
 check-floorplan: build/place/place.odb
 	$(OPENROAD) -python -no_init -exit flow/check_floorplan.py $(or $(CHECK_DB),build/place/place.odb)
 
@@ -124,6 +129,21 @@ check-floorplan-bad: build/place/place.odb
 	@grep "lie in the halo of u_engine.u_bank3.u_macro" build/tests/check_floorplan_bad.log
 	@echo "check_floorplan failed on the turned and the moved macro, as it must"
 
+check-engine-region: build/place/place.odb
+	$(OPENROAD) -python -no_init -exit flow/check_engine_region.py build/place/place.odb build/place/engine_cells.txt
+
+# The bad database has every fifth engine cell moved north of u_bank2, which
+# leaves about 80% of the engine area in its region.
+check-engine-region-bad: build/place/place.odb
+	@mkdir -p build/tests
+	@$(OPENROAD) -python -no_init -exit tests/checks/engine_region_bad.py build/place/place.odb build/place/engine_cells.txt \
+	  build/tests/engine_region_bad.odb > build/tests/engine_region_bad_make.log 2>&1 || { cat build/tests/engine_region_bad_make.log; exit 1; }
+	@if $(OPENROAD) -python -no_init -exit flow/check_engine_region.py build/tests/engine_region_bad.odb build/place/engine_cells.txt \
+	    > build/tests/check_engine_region_bad.log 2>&1; then \
+	  cat build/tests/check_engine_region_bad.log; echo "check_engine_region passed a database with engine cells north of u_bank2"; exit 1; fi
+	@grep "FAIL engine region: .* of the engine area lies in its region" build/tests/check_engine_region_bad.log
+	@echo "check_engine_region failed on the moved engine cells, as it must"
+
 # The signoff target names the final netlist and GDS.
 check-cells: build/synth/channel_tracker.v build/place/place.odb
 	$(PYTHON) flow/check_cells.py build/synth/channel_tracker.v $(or $(CHECK_NETLIST),build/place/channel_tracker.v) $(CHECK_GDS)
@@ -148,7 +168,8 @@ ci: test-model function ci-flow
 ci-flow:
 	@mkdir -p build/ci
 	$(TIMED) build/ci/flow_seconds $(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory check-sdc-bad check-floorplan check-floorplan-bad check-cells check-cells-bad
+	$(MAKE) --no-print-directory check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad \
+	  check-cells check-cells-bad
 	$(SIGNOFF) run signoff/channel_tracker.toml --early build/place/place.odb --out build/ci/early
 
 test-model:

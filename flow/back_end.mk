@@ -6,7 +6,7 @@ TIME_STAGE = /usr/bin/time -f "%e s, %M kB" -o
 GUI_RUN = QT_QPA_PLATFORM=offscreen
 
 # make targets of the project's own checks, run by the signoff target
-OWN_CHECKS ?= checks check-cells check-floorplan
+OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region
 
 .PHONY: cts groute route routed eco finish gds views signoff
 
@@ -23,7 +23,7 @@ endef
 cts: $(BUILD)/cts/cts.odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/repair.tcl flow/cts.tcl flow/sram_clock.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/place/place.odb $(APPROVED_VIEWS))
+	$(call stamp,flow/read_design.tcl flow/repair.tcl flow/cts.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/place/place.odb $(APPROVED_VIEWS))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/cts/time.txt $(OPENROAD_RUN) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
@@ -43,7 +43,7 @@ groute: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/cts.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/route.tcl constraints/func.sdc $(BUILD)/cts/cts.odb)
+	$(call stamp,flow/read_design.tcl flow/route.tcl flow/congestion.tcl flow/sram_pins.tcl constraints/func.sdc $(BUILD)/cts/cts.odb)
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 	BUILD=$(BUILD) $(GUI_RUN) $(TIME_STAGE) $(BUILD)/route/time.txt $(OPENROAD_RUN) flow/route.tcl > $(BUILD)/route/route.log 2>&1 \
@@ -72,7 +72,7 @@ $(BUILD)/routed/final.odb: $(BUILD)/routed/inputs.sha256
 eco: $(BUILD)/eco/route.odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/routed/final.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/routed/final.odb \
+	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/routed/final.odb \
 	  $(foreach corner,slow fast,$(BUILD)/routed/channel_tracker_$(corner).spef))
 
 $(BUILD)/eco/route.odb: $(BUILD)/eco/inputs.sha256

@@ -13,7 +13,7 @@ UTILIZATION_TOLERANCE = 5.0
 ASPECT = 1.4
 MIN_HALO = 20.0
 ORIENTATIONS = {
-    "u_bank0": "MX", "u_bank1": "MX", "u_bank2": "R0", "u_bank3": "R0",
+    "u_bank0": "MX", "u_bank1": "R90", "u_bank2": "R0", "u_bank3": "MXR90",
     "u_symbol_buffer": "R0", "u_estimate": "R0", "u_reliability": "MX",
 }
 CHAINS = {index: "clk" for index in range(7)} | {7: "pclk"}
@@ -21,6 +21,7 @@ BOTTOM_SIGNAL_LAYER = "Metal2"
 TOP_SIGNAL_LAYER = "Metal5"
 SUPPLY_LAYER = "TopMetal1"
 FLOP = "sg13g2_sdfrbpq_1"
+SPARE = re.compile(r"spare\d+_")
 FLOW = Path(__file__).resolve().parent
 
 failures = []
@@ -188,7 +189,7 @@ def check_keepouts(block, dbu, macros):
     for name, cells in sorted(inside.items()):
         problems.append(f"{len(cells)} cells lie in the halo of {name}, such as {cells[0]}")
     soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
-    for left, right in (("u_bank2", "u_bank3"), ("u_symbol_buffer", "u_estimate")):
+    for left, right in (("u_symbol_buffer", "u_estimate"),):
         if left not in macros or right not in macros:
             continue
         x0 = macros[left].getBBox().xMax()
@@ -240,7 +241,8 @@ def first_stages(flops, domain):
 
 def check_chains(block):
     problems = []
-    flops = [inst for inst in block.getInsts() if inst.getMaster().getName() == FLOP]
+    # spare flops for metal-only changes are on no chain, with their inputs tied
+    flops = [inst for inst in block.getInsts() if inst.getMaster().getName() == FLOP and not SPARE.match(inst.getName())]
     domain = {inst.getName(): clock_port(inst.findITerm("CLK").getNet()) for inst in flops}
     synchronizers = first_stages(flops, domain)
     scan_enable = [inst.getName() for inst in flops

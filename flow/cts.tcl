@@ -25,6 +25,7 @@ repair_design
 # on sram_clock, which sram_clock_root drives from the clk port. The tree
 # builder treats the leaves like clock gates and balances them against the
 # registers, so the branch is taken back to the port after the tree is built.
+source flow/sram_pins.tcl
 set port_net [[$block findBTerm clk] getNet]
 set sram_net [odb::dbNet_create $block sram_clock]
 set port_box [[$block findBTerm clk] getBBox]
@@ -38,23 +39,18 @@ foreach inst [$block getInsts] {
   }
   set unit [regsub {\.u_macro$} [$inst getName] {}]
   set leaf_net [odb::dbNet_create $block $unit.clock]
-  set pin_x 0
+  set x 0
+  set y 0
   foreach name {A_CLK B_CLK} {
     set pin [$inst findITerm $name]
     $pin disconnect
     $pin connect $leaf_net
     lappend sram_pins $pin
-    set box [$pin getBBox]
-    set pin_x [expr {$pin_x + ([$box xMin] + [$box xMax]) / 4}]
-    set pin_y [$box yMin]
+    lassign [beside_pin $pin 25] pin_x pin_y
+    set x [expr {$x + $pin_x / 2}]
+    set y [expr {$y + $pin_y / 2}]
   }
-  set macro_box [$inst getBBox]
-  if {$pin_y > ([$macro_box yMin] + [$macro_box yMax]) / 2} {
-    set y [expr {$pin_y + 25 * $dbu}]
-  } else {
-    set y [expr {$pin_y - 25 * $dbu}]
-  }
-  lappend leaves [add_buffer $unit.clock_buffer sg13g2_buf_4 $sram_net $leaf_net $pin_x $y]
+  lappend leaves [add_buffer $unit.clock_buffer sg13g2_buf_4 $sram_net $leaf_net $x $y]
 }
 detailed_placement
 

@@ -98,37 +98,44 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # macros
-# Bank rows sit at the south edge and 235 um above it, the north row at the
-# top edge, and u_reliability above u_bank3 with its pins toward the gate.
-# The halo is 40 um at the sides, where it also takes the 40 um strip between
-# each macro and the core edge, and 20 um above and below.
+# The four banks stand round a square engine region at the south-west corner,
+# each with its pin edge toward it. u_bank0 lies on the south edge and u_bank2
+# above the region, u_bank1 and u_bank3 are turned upright at its west and east
+# sides. Metal5, the one signal layer over a macro, runs east to west, so a bank
+# between the engine and the rest of the logic is a wall for north-south wiring,
+# and the region is square so that no macro lies between two engine cells. The
+# region is 760 um on a side, which takes the 252,000 um2 of engine cells, or
+# 356,000 um2 with the placer's padding, at the density that the placer sets
+# for the other units (61%). u_bank0 and u_bank2 end 40 um short of
+# the region's east side and the upright banks start level with its south
+# side, so that its north-east and south-east corners open to the rest of the
+# core. The other units fill the band above u_bank2 and the east part of the
+# core, with u_reliability on the south edge at the east, its pins up. The
+# halo is 40 um east and west of every macro, where it also takes the 40 um
+# strip to the core edge, and 20 um north and south.
 set halo 20.0
 set side_halo 40.0
 set wide_width 702.83
 set narrow_width 419.95
 set macro_height 136.97
 set edge 40.0
-set channel 235.0
-set west [expr {$core_x + $edge}]
-set east [expr {$core_x + $core_width - $edge - $wide_width}]
-set bank_row [expr {$core_y + $row_height * ceil(($macro_height + $channel) / $row_height)}]
+set region_size 760.0
+set region_west [expr {$core_x + $edge + $macro_height + $side_halo}]
+set region_south [expr {$core_y + $macro_height + $halo}]
+set region_east [expr {$region_west + $region_size}]
+set region_north [expr {$region_south + $region_size}]
+set bank_x [expr {$region_east - $side_halo - $wide_width}]
 set north [expr {$core_y + $core_height - $macro_height}]
-set reliability_x [expr {$core_x + $core_width - $edge - $narrow_width}]
-set reliability_y [expr {$bank_row + $macro_height + 2 * $halo}]
 set places [dict create \
-  u_bank0 [list $west $core_y MX] \
-  u_bank1 [list $east $core_y MX] \
-  u_bank2 [list $west $bank_row R0] \
-  u_bank3 [list $east $bank_row R0] \
-  u_symbol_buffer [list $west $north R0] \
-  u_estimate [list $east $north R0] \
-  u_reliability [list $reliability_x $reliability_y MX]]
-set gap [expr {$east - $west - $wide_width}]
-if {$gap < 2 * $side_halo + 100} {
-  error [format "the core is %.0f um wide, which leaves %.0f um between the bank columns" $core_width $gap]
-}
-if {$reliability_y + $macro_height + 2 * $halo + 100 > $north} {
-  error "the logic band has no room for u_reliability"
+  u_bank0 [list $bank_x $core_y MX] \
+  u_bank1 [list [expr {$core_x + $edge}] $region_south R90] \
+  u_bank2 [list $bank_x [expr {$region_north + $halo}] R0] \
+  u_bank3 [list [expr {$region_east + $side_halo}] $region_south MXR90] \
+  u_symbol_buffer [list [expr {$core_x + $edge}] $north R0] \
+  u_estimate [list [expr {$core_x + $core_width - $edge - $wide_width}] $north R0] \
+  u_reliability [list [expr {$core_x + $core_width - $edge - $narrow_width}] $core_y MX]]
+if {$region_north + $halo + $macro_height + 2 * $halo + 100 > $north} {
+  error "the band above u_bank2 is under 100 um"
 }
 
 set side [expr {round($side_halo * $dbu)}]
@@ -152,25 +159,33 @@ if {[llength $placed] != [dict size $places]} {
 }
 
 # rows
+# Cutting leaves short pieces of row beside the upright banks, which no supply
+# strap reaches. Pieces under 40 um are removed.
 cut_rows -halo_width_x $side_halo -halo_width_y $halo
+foreach row [$block getRows] {
+  if {[[$row getBBox] dx] < 40 * $dbu} {
+    odb::dbRow_destroy $row
+  }
+}
 
-# channels
-# The gap between u_bank2 and u_bank3 carries the load and unload nets to the
-# engine, and the gap between the north macros the north pins. Both stay free
-# of logic under soft blockages.
-set gap_left [expr {$west + $wide_width + $side_halo}]
-set gap_right [expr {$east - $side_halo}]
-create_blockage -soft -region [list $gap_left [expr {$bank_row - $halo}] $gap_right [expr {$bank_row + $macro_height + $halo}]]
+# blockages
+# The gap between the north macros carries the north pins and stays free of
+# logic under a soft blockage. The corner west of u_bank0 and south of u_bank1
+# is closed, since logic there would reach the rest only around the banks.
+set gap_left [expr {$core_x + $edge + $wide_width + $side_halo}]
+set gap_right [expr {$core_x + $core_width - $edge - $wide_width - $side_halo}]
 create_blockage -soft -region [list $gap_left [expr {$north - $halo}] $gap_right [expr {$core_y + $core_height}]]
+create_blockage -region [list $core_x $core_y $bank_x $region_south]
 
 # pins
-# Bins and LLRs enter the logic band from the west and east. Clocks, resets, APB
-# and scan come down the gap between the north macros, with clk in its centre.
-set band_bottom [expr {$bank_row + $macro_height + $halo}]
+# Bins enter the band above u_bank2 from the west, LLRs leave from the east
+# above u_reliability. Clocks, resets, APB and scan come down the gap between
+# the north macros, with clk in its centre.
+set band_bottom [expr {$region_north + $halo + $macro_height + $halo}]
 set band_top [expr {$north - $halo}]
 set die_top [expr {$core_y + $core_height + $margin_y}]
 set_io_pin_constraint -pin_names [get_ports bin_*] -region left:$band_bottom-$band_top
-set_io_pin_constraint -pin_names [get_ports llr_*] -region right:$band_bottom-$band_top
+set_io_pin_constraint -pin_names [get_ports llr_*] -region right:[expr {$core_y + $macro_height + $side_halo}]-$band_top
 set north_pins [get_ports {clk rst_n pclk presetn apb_* test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $north_pins -region top:$gap_left-$gap_right
 place_pin -pin_name clk -layer Metal4 -location [list [expr {($gap_left + $gap_right) / 2}] $die_top] -pin_size {0.2 0.8} -force_to_die_boundary

@@ -25,10 +25,26 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # sram grids
-# The macros' supply pins stand upright on Metal4 under the Metal5 straps.
-define_pdn_grid -macro -name sram -cells {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} \
-  -grid_over_boundary -halo {2 2 2 2}
+# The supply pins of a macro in R0 or MX run north to south on Metal4 under
+# the Metal5 straps. In the upright banks they run east to west, along the
+# Metal5 straps, and the TopMetal1 straps cross them instead.
+set upright {}
+set level {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+      lappend upright "^[string map {. \\.} [$inst getName]]\$"
+    } else {
+      lappend level "^[string map {. \\.} [$inst getName]]\$"
+    }
+  }
+}
+define_pdn_grid -macro -name sram -instances $level -grid_over_boundary -halo {2 2 2 2}
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
+if {[llength $upright]} {
+  define_pdn_grid -macro -name sram_upright -instances $upright -grid_over_boundary -halo {2 2 2 2}
+  add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
+}
 
 pdngen
 

@@ -21,10 +21,167 @@ foreach port {scan_en test_mode} {
   insert_buffer -buffer_cell sg13g2_buf_4 -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
 
+# engine region
+# Metal5, the one signal layer over a macro, runs east to west, so the bank
+# rows are walls for north-south wiring that the placer counts straight across.
+# For global placement the engine is held in an exclusive region between the
+# four banks' halos, and the other units are kept out of it. The region stands
+# 1 um clear of the halos, since the placer counts a macro whose halo touches
+# it as lying inside. An
+# engine cell is a flop or SRAM of u_engine, or logic that only engine outputs
+# feed, or logic that mixes them with other outputs on the way to an engine
+# input. Logic fed only by other units stays with them, so the load and unload
+# buses cross the gap between u_bank2 and u_bank3 once, as buses. Clock, reset
+# and scan pins are left out of the trace. The region is taken off before
+# legalization, so that the buffers of later stages are placed freely. Ties
+# are left out, since they are shared by location after placement.
+set sequential {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+    lappend sequential $inst
+  }
+}
+set control_pins {CLK RESET_B SCE SCD A_CLK B_CLK}
+
+set driven [dict create]
+set queue {}
+foreach inst $sequential {
+  set flag [expr {[string match u_engine.* [$inst getName]] ? 1 : 2}]
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      dict set driven [[$pin getNet] getId] $flag
+      lappend queue [$pin getNet]
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [$port getNet] ne "NULL"} {
+    dict set driven [[$port getNet] getId] 2
+    lappend queue [$port getNet]
+  }
+}
+while {[llength $queue]} {
+  set next {}
+  foreach net $queue {
+    set flag [dict get $driven [$net getId]]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        set out_net [$output getNet]
+        if {![$output isOutputSignal] || $out_net eq "NULL"} {
+          continue
+        }
+        set old [expr {[dict exists $driven [$out_net getId]] ? [dict get $driven [$out_net getId]] : 0}]
+        if {($old | $flag) != $old} {
+          dict set driven [$out_net getId] [expr {$old | $flag}]
+          lappend next $out_net
+        }
+      }
+    }
+  }
+  set queue $next
+}
+
+set read [dict create]
+set queue {}
+foreach inst $sequential {
+  set flag [expr {[string match u_engine.* [$inst getName]] ? 1 : 2}]
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isInputSignal] && $net ne "NULL" && [[$pin getMTerm] getName] ni $control_pins
+        && [$net getSigType] eq "SIGNAL"} {
+      set old [expr {[dict exists $read [$net getId]] ? [dict get $read [$net getId]] : 0}]
+      dict set read [$net getId] [expr {$old | $flag}]
+      lappend queue $net
+    }
+  }
+}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "OUTPUT" && [$port getNet] ne "NULL"} {
+    set net [$port getNet]
+    set old [expr {[dict exists $read [$net getId]] ? [dict get $read [$net getId]] : 0}]
+    dict set read [$net getId] [expr {$old | 2}]
+    lappend queue $net
+  }
+}
+while {[llength $queue]} {
+  set next {}
+  foreach net $queue {
+    set flag [dict get $read [$net getId]]
+    foreach pin [$net getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isOutputSignal] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        continue
+      }
+      foreach input [$inst getITerms] {
+        set in_net [$input getNet]
+        if {![$input isInputSignal] || $in_net eq "NULL" || [$in_net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set old [expr {[dict exists $read [$in_net getId]] ? [dict get $read [$in_net getId]] : 0}]
+        if {($old | $flag) != $old} {
+          dict set read [$in_net getId] [expr {$old | $flag}]
+          lappend next $in_net
+        }
+      }
+    }
+  }
+  set queue $next
+}
+
+foreach index {0 1 2 3} {
+  set bank$index [[$block findInst u_engine.u_bank$index.u_macro] getBBox]
+}
+set region_box [list [expr {[$bank1 xMax] + 41 * $dbu}] [expr {[$bank0 yMax] + 21 * $dbu}] \
+  [expr {[$bank3 xMin] - 41 * $dbu}] [expr {[$bank2 yMin] - 21 * $dbu}]]
+set engine_region [odb::dbRegion_create $block engine_region]
+$engine_region setRegionType EXCLUSIVE
+odb::dbBox_create $engine_region {*}$region_box
+set engine_group [odb::dbGroup_create $engine_region engine_region]
+set engine_area 0.0
+set engine_list [open build/place/engine_cells.txt w]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set engine [string match u_engine.* [$inst getName]]
+  } else {
+    set source 0
+    set load 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set id [[$pin getNet] getId]
+        if {[dict exists $driven $id]} {
+          set source [expr {$source | [dict get $driven $id]}]
+        }
+        if {[dict exists $read $id]} {
+          set load [expr {$load | [dict get $read $id]}]
+        }
+      }
+    }
+    set engine [expr {$source == 1 || ($source == 3 && ($load & 1)) || ($source == 0 && $load == 1)}]
+  }
+  if {$engine} {
+    $engine_group addInst $inst
+    puts $engine_list [$inst getName]
+    set engine_area [expr {$engine_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+close $engine_list
+puts [format "engine region: %d cells, %.0f um2, in (%s) um" [llength [$engine_group getInsts]] $engine_area \
+  [join [lmap value $region_box {format %.2f [expr {double($value) / $dbu}]}] ", "]]
+
 # global placement
 # The timing-driven passes weight nets only. Keeping their virtual repairs
 # left 13,000 buffers sized for half-spread cells.
 global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+odb::dbGroup_destroy $engine_group
+odb::dbRegion_destroy $engine_region
 estimate_parasitics -placement
 
 # scan chains
@@ -313,6 +470,98 @@ foreach net [$block getNets] {
     incr levels
   }
   puts "reset tree on [$net getName]: $resets RESET_B pins, $levels levels, [expr {$reset_buffers - $first}] buffers"
+}
+
+# spare cells
+# A spare set for metal-only changes sits at each point of a 12 by 9 grid over
+# the core that falls on rows, the engine region included. Each set holds the
+# gates below and one scan flop on the root clock, with every input tied low
+# but the flop's reset, which is tied high. The gates are dont_touch, so that
+# no repair sizes or removes them. The flops stay free, since a dont_touch
+# sink stops the tree builder.
+set spare_masters {sg13g2_inv_2 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1}
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list [expr {[$box xMin] - 40 * $dbu}] [expr {[$box yMin] - 20 * $dbu}] \
+      [expr {[$box xMax] + 40 * $dbu}] [expr {[$box yMax] + 20 * $dbu}]]
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set core [$block getCoreArea]
+set clock_net [[$block findBTerm clk] getNet]
+set low_master [[ord::get_db] findMaster sg13g2_tielo]
+set high_master [[ord::get_db] findMaster sg13g2_tiehi]
+set spare_sets 0
+set spare_area 0.0
+for {set column 0} {$column < 12} {incr column} {
+  for {set row 0} {$row < 9} {incr row} {
+    set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / 12.0)}]
+    set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / 9.0)}]
+    set free 1
+    foreach box $blocked {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 - 30 * $dbu && $x <= $x1 && $y >= $y0 - 10 * $dbu && $y <= $y1} {
+        set free 0
+      }
+    }
+    if {!$free} {
+      continue
+    }
+    set ties {}
+    set tie_loads 8
+    set offset 0
+    foreach master_name [concat $spare_masters sg13g2_tiehi] {
+      if {$master_name eq "sg13g2_tiehi"} {
+        set inst [odb::dbInst_create $block $high_master spare${spare_sets}_tiehi]
+        set net [odb::dbNet_create $block spare${spare_sets}_high]
+        [$inst findITerm L_HI] connect $net
+        [[$block findInst spare${spare_sets}_sg13g2_sdfrbpq_1] findITerm RESET_B] connect $net
+      } else {
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] spare${spare_sets}_$master_name]
+        foreach pin [$inst getITerms] {
+          if {![$pin isInputSignal] || [[$pin getMTerm] getName] eq "RESET_B"} {
+            continue
+          }
+          if {[[$pin getMTerm] getName] eq "CLK"} {
+            $pin connect $clock_net
+            continue
+          }
+          if {$tie_loads == 8} {
+            set tie [odb::dbInst_create $block $low_master spare${spare_sets}_tielo[llength $ties]]
+            set tie_net [odb::dbNet_create $block spare${spare_sets}_low[llength $ties]]
+            [$tie findITerm L_LO] connect $tie_net
+            lappend ties $tie
+            set tie_loads 0
+          }
+          $pin connect $tie_net
+          incr tie_loads
+        }
+      }
+      lappend placed_spares $inst
+    }
+    foreach inst [concat [lrange $placed_spares end-[llength $spare_masters] end] $ties] {
+      $inst setLocation [expr {$x + $offset}] $y
+      $inst setPlacementStatus PLACED
+      set offset [expr {$offset + [[$inst getMaster] getWidth]}]
+      set master [$inst getMaster]
+      set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    incr spare_sets
+  }
+}
+puts [format "spare cells: %d sets, %.0f um2" $spare_sets $spare_area]
+
+# A dont_touch cell takes no new connection, so the supplies come first.
+global_connect
+foreach inst [$block getInsts] {
+  if {[string match spare* [$inst getName]] && [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
 }
 
 # electrical repair

@@ -15,6 +15,7 @@ dict for {layer adjustment} $adjustments {
 # nets across an SRAM edge can break the rule in the GDS while check_antennas
 # passes. Each SRAM input and each gate that an SRAM drives gets a diode
 # beside it before routing.
+source flow/sram_pins.tcl
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {pin x y} {
@@ -30,20 +31,13 @@ foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
-  set macro_box [$macro getBBox]
   foreach pin [$macro getITerms] {
     set net [$pin getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
     if {[$pin isInputSignal]} {
-      set box [$pin getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
-        add_diode $pin $x [expr {[$macro_box yMin] - 25 * $dbu}]
-      } else {
-        add_diode $pin $x [expr {[$macro_box yMax] + 21 * $dbu}]
-      }
+      add_diode $pin {*}[beside_pin $pin 21]
     } elseif {[$pin isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[$load getInst] isBlock]} {
@@ -107,101 +101,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ro
 report_design_area
 
 # congestion and density
-# The heat map's figure for a gcell is its usage, blocked tracks included,
-# over its tracks, as the GUI shows it. The layer adjustment is a floor under
-# it, so the share of the adjusted tracks is given as well.
-proc region_congestion {x0 y0 x1 y1} {
-  global adjustments
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  set grid_x [$grid getGridX]
-  set grid_y [$grid getGridY]
-  set columns {}
-  for {set i 0} {$i < [llength $grid_x] - 1} {incr i} {
-    if {[lindex $grid_x $i] >= $x0 && [lindex $grid_x [expr {$i + 1}]] <= $x1} {
-      lappend columns $i
-    }
-  }
-  set rows {}
-  for {set j 0} {$j < [llength $grid_y] - 1} {incr j} {
-    if {[lindex $grid_y $j] >= $y0 && [lindex $grid_y [expr {$j + 1}]] <= $y1} {
-      lappend rows $j
-    }
-  }
-  set lines {}
-  foreach name {Metal2 Metal3 Metal4 Metal5} {
-    set layer [[ord::get_db_tech] findLayer $name]
-    set capacity 0
-    set usage 0
-    set worst 0.0
-    set hot 0
-    set over 0
-    foreach i $columns {
-      foreach j $rows {
-        set cell_capacity [$grid getCapacity $layer $i $j]
-        set cell_usage [$grid getUsage $layer $i $j]
-        set capacity [expr {$capacity + $cell_capacity}]
-        set usage [expr {$usage + $cell_usage}]
-        if {$cell_capacity > 0} {
-          set share [expr {double($cell_usage) / $cell_capacity}]
-          set worst [expr {max($worst, $share)}]
-          if {$share > 0.9} {
-            incr hot
-          }
-        }
-        if {$cell_usage > $cell_capacity} {
-          incr over
-        }
-      }
-    }
-    set share [expr {double($usage) / max($capacity, 1)}]
-    set adjustment [dict get $adjustments $name]
-    lappend lines [format "  %s %.0f%% (%.0f%% of the adjusted tracks), worst gcell %.0f%%, %d gcells over 90%%, %d over 100%%" \
-      $name [expr {100 * $share}] [expr {100 * ($share - $adjustment) / (1 - $adjustment)}] [expr {100 * $worst}] $hot $over]
-  }
-  return [linsert $lines 0 [format "  %d by %d gcells" [llength $columns] [llength $rows]]]
-}
-
-proc region_density {x0 y0 x1 y1} {
-  set block [ord::get_db_block]
-  set row_area 0.0
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    set dx [expr {min([$box xMax], $x1) - max([$box xMin], $x0)}]
-    set dy [expr {min([$box yMax], $y1) - max([$box yMin], $y0)}]
-    if {$dx > 0 && $dy > 0} {
-      set row_area [expr {$row_area + double($dx) * $dy}]
-    }
-  }
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-    }
-  }
-  return [expr {100 * $cell_area / max($row_area, 1)}]
-}
-
-set bank0 [[$block findInst u_engine.u_bank0.u_macro] getBBox]
-set bank2 [[$block findInst u_engine.u_bank2.u_macro] getBBox]
-set bank3 [[$block findInst u_engine.u_bank3.u_macro] getBBox]
-set core [$block getCoreArea]
-set gap [list [$bank2 xMax] [$bank2 yMin] [$bank3 xMin] [$bank2 yMax]]
-set channel [list [$core xMin] [$bank0 yMax] [$core xMax] [$bank2 yMin]]
+source flow/congestion.tcl
 
 set summary [open $build/route/groute_summary.txt w]
 puts $summary "global route, before repair: $before_repair"
 puts $summary "global route, after repair: [slack_line]"
-puts $summary "gap between u_bank2 and u_bank3, heat map:"
-puts $summary [join [region_congestion {*}$gap] \n]
-puts $summary "engine channel, heat map:"
-puts $summary [join [region_congestion {*}$channel] \n]
-puts $summary [format "engine channel cell density %.1f%%, gap %.1f%%" [region_density {*}$channel] [region_density {*}$gap]]
+foreach {name area} [floorplan_areas] {
+  puts $summary "$name, heat map:"
+  puts $summary [join [region_congestion {*}$area] \n]
+  puts $summary [format "  cell density %.1f%%" [region_density {*}$area]]
+}
 close $summary
 save_image -resolution 2 -display_option {{Heat Maps/Routing Congestion} true} $build/route/groute_congestion.png
 write_guides $build/route/route.guide
