@@ -6,7 +6,12 @@ set design_file $::env(DB)
 source flow/read_design.tcl
 
 # parasitics
+# The port budgets take the mean clock arrival when the SDC is read, so an
+# SPEF is read before it as well as after it.
 set ::clock_tree_built 1
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
 read_sdc constraints/func.sdc
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)

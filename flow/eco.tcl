@@ -27,9 +27,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # from the global routes stop at GRT-0703 on a routed database. Fill and wires
 # are removed only after the last repair, because a database changed outside
 # the resizer makes it stop at EST-0104.
+# The port budgets take the mean clock arrival when the SDC is read, so the
+# SPEF is read before it as well as after it, as sign-off reads them.
 set ::clock_tree_built 1
-read_sdc $sdc
 estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $start/channel_tracker_$corner.spef
+}
+read_sdc $sdc
 foreach corner $corners {
   set spef $start/channel_tracker_$corner.spef
   puts "parasitics $corner: $spef"
@@ -74,6 +79,13 @@ if {"slow" in $corners} {
   tune_sram_leads {}
   puts "sram lead after: [lindex [sram_report slow] 1]"
 }
+
+# incremental global route
+# It starts after the lead tuning and ahead of every buffer that the steps
+# below insert, so that each new net gets a guide. Nets made before it starts
+# came out of the 23e487d and ab34e37 runs without guides (65 at ab34e37), and
+# a full global and detailed route had to follow.
+global_route -start_incremental
 
 # clock slew
 # A leaf net of the tree can run around a macro, as one from above u_bank3 to
@@ -136,25 +148,19 @@ puts "clock slew: $split nets split"
 # buf_4 of its own beside the pin, and an output whose loads lie over 100 um
 # away drives them through a buf_4 beside it. Sign-off read 0.596 ns on a pin
 # that this extraction left under 0.5, hence the margin.
+source flow/sram_pins.tcl
 set sram_buffers 0
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} {
     continue
   }
-  set macro_box [$macro getBBox]
   foreach pin [$macro getITerms] {
     set net [$pin getNet]
     set name [$macro getName]/[[$pin getMTerm] getName]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *_CLK $name]} {
       continue
     }
-    set box [$pin getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    if {[$box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$box yMax]} {
-      set y [expr {[$macro_box yMin] - 25 * $dbu}]
-    } else {
-      set y [expr {[$macro_box yMax] + 21 * $dbu}]
-    }
+    lassign [beside_pin $pin 21] x y
     set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     if {[$pin isInputSignal]} {
       if {[get_property [get_pins $name] slew_max] > 0.45} {
@@ -273,7 +279,6 @@ if {$reset_delays != 2} {
 # gate of drive 1 whose net ran around a macro had 1.8 ns of slew, within its
 # 2.5 ns limit but 1.4 ns of delay, so slews are repaired to 1.0 ns on the
 # extracted parasitics, as at placement.
-global_route -start_incremental
 if {"slow" in $corners} {
   set_max_transition 1.0 [current_design]
   repair_design

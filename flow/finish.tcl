@@ -53,20 +53,25 @@ write_def $out/final.def
 write_verilog $out/channel_tracker.v
 
 # extraction
-# The flow's rules are nominal. Sign-off takes maximum RC at the slow corner
-# and minimum RC at the fast one, about 11% either way, so the SPEF of those
-# corners is scaled by that much.
+# The flow's rules are nominal. Sign-off's SPEF of the slow and fast corners
+# is the nominal one with its capacitance scaled by 1.12 and 0.88 and its
+# resistance left alone, and the flow's is made the same way. Scaling the
+# resistance as well had left the flow up to 0.04 ns optimistic on setup.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $out/channel_tracker_typ.spef
-adjust_rc -res_factor 1.11 -cc_factor 1.11 -gndc_factor 1.11
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out/channel_tracker_slow.spef
-adjust_rc -res_factor [expr {0.89 / 1.11}] -cc_factor [expr {0.89 / 1.11}] -gndc_factor [expr {0.89 / 1.11}]
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
 write_spef $out/channel_tracker_fast.spef
 
 # timing on extracted parasitics
-# The SPEF is read after the SDC, so that the port loads are timed.
+# The port budgets take the mean clock arrival when the SDC is read, so the
+# SPEF is read before it as well as after it, as sign-off reads them.
 set ::clock_tree_built 1
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $out/channel_tracker_$corner.spef
+}
 read_sdc constraints/func.sdc
 foreach corner {slow typ fast} {
   read_spef -corner $corner $out/channel_tracker_$corner.spef
