@@ -57,12 +57,13 @@ write_verilog $out/channel_tracker.v
 # is the nominal one with its capacitance scaled by 1.12 and 0.88 and its
 # resistance left alone, and the flow's is made the same way. Scaling the
 # resistance as well had left the flow up to 0.04 ns optimistic on setup.
+# Each adjust_rc scales the extracted values, not the last adjusted ones.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 write_spef $out/channel_tracker_typ.spef
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $out/channel_tracker_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $out/channel_tracker_fast.spef
 
 # timing on extracted parasitics
