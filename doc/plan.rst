@@ -246,7 +246,7 @@ The outline is a rectangle of 1.4 to 1 at 56% utilization (standard cells and ma
 
 The first full pass was built on a core of 2,027.52 x 1,447.74 um, sized from the synthesized area with a 20% allowance, and ended at 54.7%. The statement of work expects about 31,000 cells. The registers and the wide datapaths of the demapper, the gate and the update unit take the difference (Synthesis size at two and three butterfly units, in the run records), and the ceiling of 62,000 cells holds.
 
-The seven SRAMs are horizontal strips in R0 or MX, each with its pin edge toward the logic that uses it. Metal5 is the only signal layer above a macro, so each strip blocks north-south wiring below Metal5, and the gaps between strips are the routing channels.
+The four banks stand round a square engine region of 760 um at the south-west corner, each with its pin edge toward it. The other three SRAMs are horizontal strips with their pin edges toward the logic that uses them. Metal5 is the only signal layer above a macro and runs east to west, so each macro blocks north-south wiring below Metal5. The engine region is square so that no macro lies between two engine cells, which in a channel between two rows of banks could not be kept (run record "Engine floorplan").
 
 .. list-table::
    :header-rows: 1
@@ -255,26 +255,34 @@ The seven SRAMs are horizontal strips in R0 or MX, each with its pin edge toward
      - Orientation
      - Place
      - Faces
-   * - ``u_engine.u_bank0``, ``u_engine.u_bank1``
+   * - ``u_engine.u_bank0``
      - MX
-     - south edge, west and east
+     - south edge, under the engine region
      - engine, north
-   * - ``u_engine.u_bank2``, ``u_engine.u_bank3``
+   * - ``u_engine.u_bank2``
      - R0
-     - 235 um above the south row
+     - above the engine region
      - engine, south
+   * - ``u_engine.u_bank1``
+     - R90
+     - west edge, beside the engine region
+     - engine, east
+   * - ``u_engine.u_bank3``
+     - MXR90
+     - east of the engine region
+     - engine, west
    * - ``u_symbol_buffer``, ``u_estimate``
      - R0
      - north edge, west and east
      - bin input and demapper, south
    * - ``u_reliability``
      - MX
-     - in the logic band above ``u_bank3``
+     - south edge, east
      - gate, north
 
-The engine fills the channel between the bank rows. The band above the second bank row holds, from west to east, the bin input and scheduler, the demapper, the gate and the LLR output, and the update unit sits north of the gap between ``u_bank2`` and ``u_bank3``. That gap is the only channel to the engine and stays clear under a soft blockage. Bins enter on the west edge, LLRs leave on the east edge, and APB, clocks, resets and scan are on the north edge. Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal straps that cross the SRAM supply pins on Metal4, and TopMetal1 vertical straps that carry the block's supply pins. TopMetal2 is left to the chip.
+``u_bank0`` and ``u_bank2`` end 40 um short of the region's east side, and the upright banks start level with its south side, so that the region's north-east and south-east corners open to the rest of the core. The load, unload and job interfaces leave through these corners. The other units fill the band above ``u_bank2`` and the east part of the core. Macros have halos of 40 um east and west and 20 um north and south, and the pocket west of ``u_bank0`` and south of ``u_bank1`` is closed to cells. Bins enter on the west edge above ``u_bank2``, LLRs leave on the east edge, and APB, clocks, resets and scan are on the north edge, in the gap between the north macros, which a soft blockage keeps free of logic. Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal straps that cross the supply pins of the horizontal SRAMs on Metal4, and TopMetal1 vertical straps that carry the block's supply pins and cross the supply pins of the upright banks. TopMetal2 is left to the chip.
 
-The placed database does not yet follow this plan for the engine. At the channel of 235 um the placer spreads the engine at the same density as the band, so about 96,000 of its 281,000 um2 lie north of the second bank row, and its nets to the channel are routed around the macros. The flow buffers those nets at global route and in the ECO, and the remaining setup miss is on such a crossing (run record "Third full pass"). A fence that keeps the engine in a 360 um channel removed the crossings but overflowed global routing, so the floorplan is open.
+The engine's cells are its flops and SRAMs and the logic that only they feed, or that mixes their outputs with others' on the way to an engine input. They are held in an exclusive region between the banks' halos during global placement, and released before legalization so that later buffers are placed freely. The region is sized for the 356,000 um2 that the engine takes with the placer's padding at the placer's density for the other units (about 0.66). All of the engine area lay in the region after placement at a91c190 (16,864 cells, 252,505 um2).
 
 The SRAM clock pins are driven from an early branch of the core clock tree, so that they lead the register clock by 0.8 to 0.9 ns at the slow corner. The lead gives the 5.3 ns read more room and covers the macros' input hold, since the approved list has no delay cell.
 
@@ -297,6 +305,11 @@ The lead follows from the 256x32 macro's Liberty tables at the slow corner (``sl
      -
 
 Without a lead, 1.27 ns must hold the wire from the macro and the setup of the capturing flop, and every address and control pin needs 0.85 ns of hold, which only a chain of buffers could give, since the approved list has no delay cell. A lead of 0.8 to 0.9 ns raises the read budget to about 2.1 ns and leaves the address pins with a hold margin of 0 to 0.1 ns from the lead alone, so that the clock-to-output of the launching flop (about 0.3 ns) covers the rest. A larger lead would take the same time from the address and write paths into the macro, whose setup is negative (-0.74 ns).
+
+Spare cells
+-----------
+
+A spare set stands at each point of a 12 by 9 grid over the core that falls on rows, the engine region included, which gave 73 sets and 10,993 um2 (1.2% of the cell area) at a91c190. A set holds one each of ``sg13g2_inv_2``, ``nand2_1``, ``nor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1`` and ``sdfrbpq_1``, with three ``tielo`` cells and one ``tiehi``. Every input is tied low, apart from the flop's ``RESET_B``, which is tied high, and its ``CLK``, which is on the core clock so that the tree reaches it. Cells are named ``spareN_MASTER`` and ties ``spareN_tieloK`` and ``spareN_tiehi``. The gates and ties are dont_touch, so no repair sizes or removes them. The flops are left free, since a dont_touch sink stops the tree builder. They are on no scan chain. A metal-only change disconnects a spare input from its tie and routes it.
 
 Approved cells
 --------------

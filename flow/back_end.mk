@@ -6,7 +6,7 @@ TIME_STAGE = /usr/bin/time -f "%e s, %M kB" -o
 GUI_RUN = QT_QPA_PLATFORM=offscreen
 
 # make targets of the project's own checks, run by the signoff target
-OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region
+OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region check-views-timing check-views-lef
 
 .PHONY: cts groute route routed eco finish gds views signoff
 
@@ -107,16 +107,93 @@ $(BUILD)/%/channel_tracker.gds: $(BUILD)/%/final.odb flow/gds.py
 # Each corner's timing model is written in a session of its own, since with
 # several corners loaded the fast model takes the slow clock-to-output.
 VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+VIEW_DB ?= $(BUILD)/final/final.odb
+VIEW_GDS ?= $(or $(CHECK_GDS),$(BUILD)/final/channel_tracker.gds)
 
-views: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds
+VIEW_SCRIPTS = flow/views.tcl flow/view_abstract.py flow/view_model.py constraints/func.sdc constraints/shift.sdc
+
+views: $(BUILD)/views/views.done
+
+$(BUILD)/views/views.done: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds $(VIEW_SCRIPTS)
+	@rm -rf $(BUILD)/views
 	@mkdir -p $(BUILD)/views
 	cp $(BUILD)/final/channel_tracker.gds $(BUILD)/views/
-	BUILD=$(BUILD) $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/views.log 2>&1 || { tail -20 $(BUILD)/views/views.log; exit 1; }
+	$(OPENROAD) -python -no_init -exit flow/view_abstract.py $(BUILD)/final/final.odb $(BUILD)/views/channel_tracker.lef \
+	  > $(BUILD)/views/abstract.log 2>&1 || { cat $(BUILD)/views/abstract.log; exit 1; }
+	BUILD=$(BUILD) VIEW=netlist $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/netlist.log 2>&1 \
+	  || { tail -20 $(BUILD)/views/netlist.log; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
-	  BUILD=$(BUILD) CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/views_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD)/views/views_$$corner.log; exit 1; }; \
+	  for view in drive model; do \
+	    BUILD=$(BUILD) VIEW=$$view CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/$${view}_$$corner.log 2>&1 \
+	      || { tail -20 $(BUILD)/views/$${view}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@for lib in $(BUILD)/views/characterize/*.raw.lib; do \
+	  name=$$(basename $$lib .raw.lib); \
+	  $(PYTHON) flow/view_model.py $$lib $${lib%.raw.lib}_checks.tsv $(BUILD)/views/$$name.lib || exit 1; \
+	done
+	@for mode in $(VIEW_MODES); do \
+	  BUILD=$(BUILD) VIEW=sdc MODE=$$mode $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/views/sdc_$$mode.log; exit 1; }; \
 	done
 	@ls -l $(BUILD)/views
+	@touch $@
+
+# view checks
+# check-views-timing compares each corner's model with flat timing of the same
+# ports on the final database and its SPEF. check-views-lef compares the
+# abstract with the GDS.
+VIEW_CHECKS = $(BUILD)/checks/views
+
+.PHONY: check-views-timing check-views-timing-bad check-views-lef check-views-lef-bad integration-tables
+
+check-views-timing: $(BUILD)/views/views.done
+	@status=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  lib=$$(ls $(BUILD)/views/channel_tracker_$${corner}_*.lib); \
+	  $(PYTHON) flow/view_compare.py --corner $$corner --model $$lib \
+	    --slews $(BUILD)/views/characterize/$$(basename $$lib .lib)_slews.tsv --db $(VIEW_DB) \
+	    --spef $(BUILD)/final/channel_tracker_$$corner.spef --netlist $(BUILD)/views/channel_tracker.v \
+	    --work $(VIEW_CHECKS)/$$corner --threads $(THREADS) || status=1; \
+	done; \
+	exit $$status
+
+# The bad model is the slow one as write_timing_model leaves it, without the
+# derates in its setup and hold arcs, which the check must find optimistic.
+check-views-timing-bad: $(BUILD)/views/views.done
+	@mkdir -p $(VIEW_CHECKS)
+	@if $(PYTHON) flow/view_compare.py --corner slow --model $(BUILD)/views/characterize/channel_tracker_slow_1p08V_125C.raw.lib \
+	    --slews $(BUILD)/views/characterize/channel_tracker_slow_1p08V_125C_slews.tsv \
+	    --db $(VIEW_DB) --spef $(BUILD)/final/channel_tracker_slow.spef --netlist $(BUILD)/views/channel_tracker.v \
+	    --work $(VIEW_CHECKS)/bad --threads $(THREADS) > $(VIEW_CHECKS)/bad.log 2>&1; then \
+	  cat $(VIEW_CHECKS)/bad.log; echo "view_compare passed a model without derates in its check arcs"; exit 1; fi
+	@grep -m1 "^bin_tvalid input setup: model optimistic by" $(VIEW_CHECKS)/bad.log
+	@grep "^view_compare slow: FAIL$$" $(VIEW_CHECKS)/bad/compare.txt
+	@echo "view_compare failed on the model without derates, as it must"
+
+check-views-lef: $(BUILD)/views/views.done
+	$(PYTHON) flow/view_lef_gds.py $(BUILD)/views/channel_tracker.lef $(VIEW_GDS)
+
+# The bad abstract has bin_tvalid moved up by five tracks and apb_psel put on
+# Metal5, which the check must name and fail on.
+check-views-lef-bad: $(BUILD)/views/views.done
+	@mkdir -p $(VIEW_CHECKS)
+	@$(PYTHON) flow/view_lef_bad.py $(BUILD)/views/channel_tracker.lef $(VIEW_CHECKS)/bad.lef
+	@if $(PYTHON) flow/view_lef_gds.py $(VIEW_CHECKS)/bad.lef $(VIEW_GDS) > $(VIEW_CHECKS)/lef_bad.log 2>&1; then \
+	  cat $(VIEW_CHECKS)/lef_bad.log; echo "view_lef_gds passed an abstract with a moved pin and a pin on the wrong layer"; exit 1; fi
+	@grep "^bin_tvalid on Metal3 at .* has no pin shape in the GDS" $(VIEW_CHECKS)/lef_bad.log
+	@grep "^apb_psel on Metal5 at .* has no pin shape in the GDS" $(VIEW_CHECKS)/lef_bad.log
+	@grep "^view_lef_gds: FAIL$$" $(VIEW_CHECKS)/lef_bad.log
+	@echo "view_lef_gds failed on the moved pin and the pin on Metal5, as it must"
+
+# generated tables of the integration document
+# VIEW_RUN names the commit whose final database and sign-off run in
+# $(BUILD)/signoff the tables are written from.
+integration-tables: $(BUILD)/views/views.done
+	@test -n "$(VIEW_RUN)" || { echo "name the commit of the database: make integration-tables VIEW_RUN=<commit>"; exit 1; }
+	$(OPENROAD) -python -no_init -exit flow/view_tables.py --db $(BUILD)/final/final.odb --views $(BUILD)/views \
+	  --signoff $(BUILD)/signoff --layout-run $(VIEW_RUN) --signoff-run "the sign-off run of $(VIEW_RUN)"
 
 # sign-off
 # signoff reads the files that its configuration names under build/, so a
@@ -127,7 +204,7 @@ SIGNOFF_ARGS ?=
 # A sign-off build routes whatever the global route gives, so that every check
 # runs. Development runs keep route.tcl's stop at -0.4 ns.
 signoff: export ROUTE_SETUP_LIMIT = -1000
-signoff: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds build/synth/channel_tracker.v
+signoff: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds $(BUILD)/views/views.done build/synth/channel_tracker.v
 	@if [ "$$(realpath $(BUILD)/final/final.odb)" != "$$(realpath build/final/final.odb)" ]; then \
 	  echo "signoff reads build/final/final.odb, which is not $(BUILD)/final/final.odb"; exit 1; fi
 	@status=0; \

@@ -94,3 +94,11 @@ proc floorplan_areas {} {
     "corner between u_bank2 and u_bank3" [list [$bank2 xMax] [$bank3 yMax] [$bank3 xMin] [$bank2 yMax]] \
     "corner between u_bank0 and u_bank3" [list [$bank0 xMax] [$core yMin] [$bank3 xMin] [$bank3 yMin]]]
 }
+
+proc report_areas {channel} {
+  foreach {name area} [floorplan_areas] {
+    puts $channel "$name, heat map:"
+    puts $channel [join [region_congestion {*}$area] \n]
+    puts $channel [format "  cell density %.1f%%" [region_density {*}$area]]
+  }
+}

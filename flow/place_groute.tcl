@@ -38,10 +38,6 @@ set summary [open $build/place/groute_summary.txt w]
 puts $summary [format "global route of the placed database: setup WNS %.3f ns, TNS %.3f ns (slow_1p08V_125C)" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
 puts $summary [expr {$congested ? "overflow $overflow in $congested congested gcells" : "no overflow (the router wrote no congestion report)"}]
-foreach {name area} [floorplan_areas] {
-  puts $summary "$name, heat map:"
-  puts $summary [join [region_congestion {*}$area] \n]
-  puts $summary [format "  cell density %.1f%%" [region_density {*}$area]]
-}
+report_areas $summary
 close $summary
 save_image -resolution 2 -display_option {{Heat Maps/Routing Congestion} true} $build/place/groute_congestion.png

@@ -106,11 +106,7 @@ source flow/congestion.tcl
 set summary [open $build/route/groute_summary.txt w]
 puts $summary "global route, before repair: $before_repair"
 puts $summary "global route, after repair: [slack_line]"
-foreach {name area} [floorplan_areas] {
-  puts $summary "$name, heat map:"
-  puts $summary [join [region_congestion {*}$area] \n]
-  puts $summary [format "  cell density %.1f%%" [region_density {*}$area]]
-}
+report_areas $summary
 close $summary
 save_image -resolution 2 -display_option {{Heat Maps/Routing Congestion} true} $build/route/groute_congestion.png
 write_guides $build/route/route.guide
