@@ -162,8 +162,8 @@ check-cells-bad:
 # nothing, an unconstrained endpoint or an open supply pin stops its stage,
 # and then runs the floorplan and cell checks, each with its bad case, and the
 # early sign-off run on the placed database.
-.PHONY: ci ci-flow test-model function
-ci: test-model function ci-flow
+.PHONY: ci ci-flow test-model function proofs
+ci: test-model proofs function ci-flow
 
 ci-flow:
 	@mkdir -p build/ci
@@ -174,6 +174,16 @@ ci-flow:
 
 test-model:
 	$(MODEL_PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+# Bit 4 of the gate's low partial product held at 1 changes no output, which
+# leaves its mutant alive. The same proof with bit 6 must fail.
+proofs:
+	@mkdir -p build/tests
+	$(MODEL_PYTHON) tests/proofs/ls_partial_product.py
+	@if $(MODEL_PYTHON) tests/proofs/ls_partial_product.py --bit 6 > build/tests/proof_bit6.log 2>&1; then \
+	  cat build/tests/proof_bit6.log; echo "the proof passed with bit 6 held at 1"; exit 1; fi
+	@grep "^FAIL: product_imag_low\[6\] stuck at 1 is not proven equal" build/tests/proof_bit6.log
+	@echo "the proof failed with bit 6 held at 1, as it must"
 
 function:
 	signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage --out build/ci/function

@@ -97,7 +97,7 @@ LLR output (AXI4-Stream master, east edge)
      - 1
      - The bin arrived with ``bin_tlast``.
 
-Every accepted data bin of an enabled context leaves as one beat, in the order of arrival within its context. Beats of different contexts may leave in any order relative to each other. Training bins and bins of disabled contexts produce no beat. A positive LLR means that the bit is more likely 1. LLRs lie in -15 to 15.
+Every accepted data bin of an enabled context leaves as one beat, in the order of arrival within its context. Beats of different contexts leave in the turn order of the scheduler (see "Ordering and collisions"). Training bins and bins of disabled contexts produce no beat. A positive LLR means that the bit is more likely 1. LLRs lie in -15 to 15.
 
 The used LLRs for each modulation are LLR0 (BPSK), LLR0 and LLR1 (QPSK), LLR0 to LLR3 (16-QAM) and LLR0 to LLR5 (64-QAM), with the bit order of IEEE Std 802.11, clause 17: the first half of the bits comes from I and the second half from Q. Unused LLRs are zero. Every LLR of a beat is zero while its context is unlocked, and for a bin marked unoccupied.
 
@@ -235,7 +235,7 @@ Each context's settings (its enable, ``CONTEXTc`` and the ``UPDATE`` fields) are
 
 A register write reaches the core's copy within 12 ``clk`` cycles plus 4 ``pclk`` cycles after its access phase, and never before the access phase. A symbol whose first bin is accepted in between may use either value of each changed field, but never a mix within one field. Software that needs a given symbol to use new settings writes them before that symbol's first bin is sent.
 
-A data symbol updates the estimate only when its context was locked and it is well formed. A training symbol updates the estimate when it is well formed. A context becomes locked when the estimate writes of a training update have finished, and unlocked by a core reset or while the core's copy shows it disabled. Disabling a context while one of its symbols is queued or in flight is not supported: whether that symbol's LLRs are zero is then not defined.
+A data symbol updates the estimate only when its context was locked and it is well formed. A training symbol updates the estimate when it is well formed. A context becomes locked when the estimate writes of a training update have finished, and unlocked by a core reset or while the core's copy shows it disabled. The lock and its ``locked_event`` come exactly 341 cycles after the training symbol's last bin is accepted when no other context is active, the context's previous update has finished and ``llr_tready`` is held high, and never sooner. Disabling a context while one of its symbols is queued or in flight is not supported: whether that symbol's LLRs are zero is then not defined.
 
 Ordering and collisions
 -----------------------
@@ -260,7 +260,7 @@ Ordering and collisions
    * - Two status events within one ``pclk`` period
      - Both are kept. Events are sticky in the core until a status transfer takes them.
    * - Bins of different contexts
-     - Order between contexts is free at the LLR output. Within a context, LLRs leave in arrival order.
+     - Within a context, LLRs leave in arrival order. Between contexts, the block stays with one context while that context has a bin ready to demap and then moves to the next context in ascending order (3 is followed by 0) that has one, counting from the last context served even across cycles in which no bin was demapped, and from context 0 after a core reset.
 
 Resets
 ------
@@ -282,4 +282,4 @@ The first transfer after a reset ends is served normally: an APB access phase in
 Figures at the ports
 --------------------
 
-The update latency of one context without contention (from the acceptance of a symbol's last bin to the first LLR beat of that context's next symbol, already waiting) is at most 420 cycles. Four contexts of well-formed symbols are sustained in 1,120 cycles per four-context symbol. The bench measures both (``FIGURE update_latency`` and ``FIGURE symbol_cycles``).
+The update latency of one context without contention (from the acceptance of a symbol's last bin to the first LLR beat of that context's next symbol, already waiting) is at most 420 cycles. When no other context is active, the context's previous update has finished and ``llr_tready`` is held high, it is exactly 357 cycles after a training symbol and 348 cycles after a data symbol that updates the estimate. Four contexts of well-formed symbols are sustained in 1,120 cycles per four-context symbol. The bench measures both (``FIGURE update_latency`` and ``FIGURE symbol_cycles``).

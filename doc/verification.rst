@@ -56,6 +56,8 @@ Where the specification leaves a choice, the model reads it as below. A bench ru
      - Every open symbol is discarded, the next beat of each context starts a new symbol, and every context is unlocked. The estimate, region and reliability contents are not used again before a well-formed training symbol rewrites them.
    * - Status near a reset
      - After either reset every ``STATUS`` bit is unknown until it is cleared by a write of 1, because an event raised before the assertion may be lost or delivered after the release. An event raised after the assertion is kept in the core until a status transfer takes it, so it makes its bit known and set. Reads mask unknown bits.
+   * - Time of a training lock
+     - The model raises ``locked_event`` when the training symbol's last bin arrives. It also counts the 341 cycles before the lock can come (Channel tracker interface, section "Configuration boundary") through ``wait`` commands alone. An APB reset started within that count, with nothing but ``wait`` since the last bin, meets the lock after its assertion, so the bit is known and set after the release. Any other command ends the count. A probe in a copy of the bench found the 91 training locks of the twelve runs 341 to 1,594 cycles after their last bin.
    * - Null words of a training symbol
      - The fill uses the loaded LS values of bins 1, 26, 38 and 63 (that is, 4Y with the L-LTF sign).
    * - Rejected bins
@@ -95,6 +97,10 @@ Each bench run NAME reads ``tests/cases/NAME/script.txt`` and ``tests/cases/NAME
      - Release ``presetn`` at a ``pclk`` falling edge and wait two ``pclk`` cycles.
    * - ``figure_start``, ``figure_end NAME``
      - Measurement window for the figure NAME.
+   * - ``llr_hold``, ``llr_release``
+     - Hold ``llr_tready`` low from the next ``clk`` falling edge, and hand it back to the pacing of the run at the next ``clk`` falling edge. The script has no ``drain`` in between.
+   * - ``order C N``
+     - The next N LLR beats after the earlier ``order`` lines have been met must belong to context C. Lines follow each other, so a group of them gives the turn order of the contexts after an ``llr_release``.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +133,10 @@ The cycle column is an estimate from a simple timing sketch in ``make_cases.py``
      - 11,800
      - Four contexts with one modulation each (BPSK to 64-QAM), a training symbol and 11 data symbols per context, interleaved beat by beat without pacing. The window of ``FIGURE symbol_cycles`` spans the data symbols.
    * - ``latency``
-     - 572
-     - 520
-     - 6,500
-     - Context 0 alone (16-QAM), a training symbol and 10 data symbols back to back, so the next symbol is always waiting. The window of ``FIGURE update_latency`` spans every symbol, so the training update with its null fill is measured as well.
+     - 780
+     - 676
+     - 11,600
+     - Context 0 alone (16-QAM), a training symbol and 10 data symbols back to back, so the next symbol is always waiting, then a data symbol and a training symbol that each meet an idle context with the next symbol behind them. The window of ``FIGURE update_latency`` spans every symbol, so the training update with its null fill is measured as well. Every symbol of the window that meets an idle context must give exactly 357 cycles after training and 348 after data (Channel tracker interface, section "Figures at the ports").
    * - ``modulations``
      - 3,536
      - 3,328
@@ -157,15 +163,15 @@ The cycle column is an estimate from a simple timing sketch in ``make_cases.py``
      - 11,000
      - Six register writes, then a core reset in the middle of symbols of every context. Data before training (zero LLRs), training and traffic again, then a second reset right after last bins with updates in flight.
    * - ``apb_reset``
-     - 2,240
+     - 2,448
      - 1,876
-     - 13,200
-     - An APB reset held for 1,000 ``pclk`` cycles while the core is busy, a read in the first ``pclk`` cycle after the release, reset values, re-programming, and training and traffic again. A second APB reset is followed at once by a one-bin symbol on each context, so that four ``ERROR`` events are raised in the first ``clk`` cycles of the reset, and by two rounds of data symbols on the old settings. ``STATUS`` must show the four events after the release.
+     - 18,800
+     - An APB reset held for 1,000 ``pclk`` cycles while the core is busy, a read in the first ``pclk`` cycle after the release, reset values, re-programming, and training and traffic again. A second APB reset is followed at once by a one-bin symbol on each context, so that four ``ERROR`` events are raised in the first ``clk`` cycles of the reset, and by two rounds of data symbols on the old settings. ``STATUS`` must show the four events after the release. Four more APB resets start 340 or 339 cycles after the last bin of a training symbol of context 0, so that its lock comes one or two ``clk`` cycles after the assertion, and ``locked_event`` must show after each release.
    * - ``status``
-     - 1,493
-     - 1,285
-     - 14,600
-     - Error events of two and then three contexts on consecutive beats, ``locked_event`` and ``STATUS_LIVE``, ``STALE`` with ``stale_limit`` 3 and threshold 15, ``stale_limit`` 0, and clearing of single bits and of all bits.
+     - 1,649
+     - 1,441
+     - 15,600
+     - Data symbols of the unlocked contexts 1, 0 and 2 sent while ``llr_tready`` is held low, which must leave as all of context 1, then 2, then 0. Error events of two and then three contexts on consecutive beats, ``locked_event`` and ``STATUS_LIVE``, ``STALE`` with ``stale_limit`` 3 and threshold 15, ``stale_limit`` 0, and clearing of single bits and of all bits.
    * - ``random``
      - 3,503
      - 3,087
@@ -181,6 +187,8 @@ The cycle column is an estimate from a simple timing sketch in ``make_cases.py``
      - 1,732
      - 11,000
      - The ``core_reset`` case with ``test_mode`` high throughout, so that both resets reach the registers through the bypass of the synchronizers.
+
+Two checks of the bench rest on counts and orders of the interface instead of the model. In the window of ``FIGURE update_latency``, which holds one context alone, every symbol that meets an idle context must give the first beat of the symbol behind it exactly 357 cycles after a training symbol's last bin and 348 cycles after a data symbol's. Every ``order`` line of a script must be met beat by beat.
 
 In ``apb_reset`` the reset is held long enough for the core to finish every accepted symbol with its old copy. The interface leaves the LLRs of a symbol undefined when its context is disabled while the symbol is in flight, and an APB reset disables every context. The only symbol open across the reset belongs to context 3, which is not locked, so its LLRs are zero under either outcome. The second reset is held until every symbol sent during it has been drained and 600 more cycles have passed, which covers the last update.
 
@@ -220,7 +228,28 @@ A simulation without delays cannot tear the held word, so S6 shows the values th
 Mutants
 -------
 
-The mutant check of sign-off (default seed, twelve runs) caught 26 of 30 mutants drawn over all modules and 18 of 20 in control logic, against bars of 26 and 14, in the sign-off run of ab34e37 as before. One further mutant of the first draw and two of the control draw were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode. Each survivor below was rebuilt as a faulty copy of the RTL and put through all twelve runs, which all passed. None of them changes a result that the specification fixes, so they stay listed.
+The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 26 and 14, in the mutant run of the working tree on top of 86dd29e. One further mutant of the first draw and two of the control draw were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode.
+
+Three mutants that survived earlier runs are caught by checks of a cycle count or an order that the interface fixes (Channel tracker interface, sections "Configuration boundary", "Ordering and collisions" and "Figures at the ports").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Mutant
+     - Caught by
+     - What the run sees
+   * - ``update_unit``: ``phase`` inverted in ``issue``
+     - ``latency``
+     - The first update after the reset issues one cycle earlier, so the training symbol gives 356 cycles instead of the exact 357.
+   * - ``config_sync``: ``apb_running`` stuck at 1
+     - ``apb_reset``
+     - The core loads its status word at the third ``clk`` edge after the assertion, and the lock raised at the first or second edge goes with it. ``locked_event`` reads 0 after every one of the four releases.
+   * - ``demap_scheduler``: ``current_context[0]`` forced to 0 in cycles without an issue
+     - ``status``
+     - While ``llr_tready`` is held, the idle cycles move the turn from context 1 to context 0, so context 0 is served before the rest of context 1.
+
+Three mutants survive. Sign-off put each of them through the twelve runs, which all passed, and its bounded proof ended undecided.
 
 .. list-table::
    :header-rows: 1
@@ -228,30 +257,21 @@ The mutant check of sign-off (default seed, twelve runs) caught 26 of 30 mutants
 
    * - Survivor
      - What it changes
-     - Why no run catches it
-   * - ``update_unit``: ``phase`` inverted in ``issue``
-     - Port B still reads and writes on opposite phases, so every update only starts one cycle later or earlier. ``update_latency`` falls from 357 to 356 cycles, and ``directed`` ends 3 cycles sooner.
-     - The interface bounds the update latency but fixes no cycle count. A check of the exact count would have no reference outside the RTL and would fail on any harmless retiming.
+     - Status
    * - ``bin_input``: ``slot_config`` never reset
-     - Nothing in any run, down to the cycle.
-     - A slot's settings are written when its first bin is queued, one cycle before the slot can issue, and only the oldest valid slot is read. The reset value never reaches an output.
-   * - ``config_sync``: ``apb_running`` stuck at 1
-     - When the APB reset clears a raised status request, or meets one in flight, the core loads its status word during the reset, and the events held in it never reach ``STATUS``. Nothing changes in the twelve runs, down to the cycle. In a separate script with a one-bin malformed symbol on each context in the four ``clk`` cycles before the assertion, ``STATUS`` read 0 after the release at five of six spacings, where the RTL read 0xF, 0xE or 0xC.
-     - The extra load takes place at the third ``clk`` edge after the assertion. An ``ERROR`` event reaches the status loop three edges after its last bin is accepted, so the event of a bin accepted at the first edge after the assertion arrives one edge after the load, and only events of bins accepted before the assertion are lost. The interface lets a design lose those, and the RTL itself loses some (see "Status near a reset" above). ``apb_reset`` raises four events in the first ``clk`` cycles of a reset and reads them after the release, and it passes with the fault in.
+     - Nothing in any run, down to the cycle. After a core reset, a slot that is not valid shows its old settings instead of zeros on ``oldest_slot``.
+     - A slot's settings are written when its first bin is queued, one cycle before the slot can issue, and only the oldest valid slot is read for an issued bin. The settings of a slot that is not valid still enter the tag and settings registers of the scheduler and the demapper in idle cycles, so a proof has to follow them through every unit up to the outputs. No such proof has been written, and the mutant stays listed.
    * - ``reliability_gate``: ``product_imag_low[4]`` stuck at 1
      - Nothing at any output.
-     - The LS value is ``((high <<< 6) + low) >>> 8`` of the two partial products, so bits 0 to 5 of the sum are those of the low product. Setting bit 4 when it is clear adds 16 to a sum whose bit 4 is clear, which never carries into bit 8. A check over every 17-bit ``rotated_imag`` and every 12-bit factor found no change in the saturated LS value, and the same check finds changes when bit 6 or 7 is set instead. The bounded proof of sign-off ended undecided, so the mutant counts as a survivor.
-   * - ``demap_scheduler``: ``current_context[0]`` forced to 0 in cycles without an issue
-     - After an idle cycle the scheduler may pick another waiting context. The LLRs and both figures are unchanged, the run lengths move by up to 182 cycles, and ``core_reset`` drops 199 beats at its resets instead of 181.
-     - The order between contexts is free at the LLR output (Channel tracker interface, section "Ordering and collisions"), and beats that are still on their way at a core reset may be lost.
+     - Proved. ``tests/proofs/ls_partial_product.py`` builds a copy of ``reliability_gate`` whose only reader of the register sees bit 4 set, and Yosys proves the copy equal to the RTL (``equiv_make``, ``equiv_simple``, ``equiv_induct``), all 1,749 points. With ``--bit 6`` the same script fails on ``ls_4``, because that bit meets the high partial product and can carry into bit 8. The LS value is ``((high <<< 6) + low) >>> 8``, so bits 0 to 5 of the sum are those of the low product, and setting one of them never carries.
    * - ``soft_demapper``: ``pipeline_busy`` stuck at 1
      - The clock gate of the demapper path never closes. Every run is unchanged, down to the cycle.
-     - The specification states this gate as power behaviour only (Channel tracker specification, section "Clocks, resets and modes"), and the gate and the LLR output act only on valid bins. Only a probe of the gate's enable could see it, and sign-off does not allow the bench to reach inside the design.
+     - The specification states this gate as power behaviour only (Channel tracker specification, section "Clocks, resets and modes"). The open gate shifts stale values through the pipeline in idle cycles, and the gate and the LLR output act only on valid bins. Only a probe of the gate's enable could see it, which sign-off does not allow. A bounded proof over ``soft_demapper`` alone, that its outputs agree whenever ``demapped_valid`` is set, did not finish within 30 minutes, and it would still leave the consumers to be shown, so the mutant stays listed.
 
 Coverage
 --------
 
-The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines (99.6%) and 464 of 468 branches (99.1%) in the sign-off run of ab34e37. No exclusion is in force. The points below were not counted as reached.
+The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines (99.6%) and 464 of 468 branches (99.1%) in the mutant run of the working tree on top of 86dd29e. No exclusion is in force. The points below were not counted as reached.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +289,7 @@ The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines
 Gate-level simulation
 ---------------------
 
-The gatesim check of sign-off runs the twelve runs on the synthesized and on the final netlist, each from three random starts and from all ones. In the sign-off run of ab34e37 all 96 simulations passed, and the equivalence check of the final netlist against the synthesized one passed with scan held off (``scan_en`` and ``test_mode`` at 0, the scan outputs not compared). The bench reaches nothing inside the design, so it runs on either netlist without change.
+The gatesim check of sign-off runs the twelve runs on the synthesized and on the final netlist, each from three random starts and from all ones. In the sign-off run of ab34e37 all 96 simulations passed, and the equivalence check of the final netlist against the synthesized one passed with scan held off (``scan_en`` and ``test_mode`` at 0, the scan outputs not compared). The bench reaches nothing inside the design, so it runs on either netlist without change. The exact update latency, the turn order in ``status`` and the locks during APB resets in ``apb_reset`` were added to the bench after that run and have not been run on the netlists yet.
 
 Model tests
 -----------
@@ -327,10 +347,13 @@ Model tests
    * - APB reset after training, with a malformed and a well-formed data symbol during it
      - register access refused during the reset, LLRs and update on the old settings, ``ERROR`` of the context known and set after the release, every other bit unknown, context disabled and unlocked
      - passed
+   * - APB reset started 340 and 341 cycles after the last bin of a training symbol
+     - ``locked_event`` known and set after the release at 340, unknown at 341
+     - passed
    * - Case files against a fresh run of ``make_cases.py``, and each script replayed through the model
      - identical, every read matches
      - passed
 
 Edge-copied null words also converge on most channels well below the bound (-30 dB to -41 dB after 48 symbols), while zero-loaded ones settle at the bias of the band edges. One channel (seed 8, a deep fade near bin 26) reaches only -24.4 dB after 48 symbols, which sets the margin of the bound.
 
-Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, an APB reset that gives the core the reset values at once or leaves a later event unknown, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design.
+Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, an APB reset that gives the core the reset values at once or leaves a later event unknown, a lock count that is one cycle longer, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design.

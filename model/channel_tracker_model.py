@@ -231,6 +231,10 @@ RESET_VALUE = {
 # a write reaches the core within 12 clk plus 4 pclk cycles
 SETTLE_CYCLES = 60
 
+# a training update raises locked_event this many cycles after its last bin without
+# contention, and never sooner
+LOCK_CYCLES = 341
+
 
 def context_word(modulation, threshold, llr_mult, llr_shift):
     return (modulation & 3) | (threshold & 15) << 4 | (llr_mult & 63) << 8 | (llr_shift & 15) << 16
@@ -299,6 +303,9 @@ class ChannelTrackerModel:
         self.core_copy = None
         self.cycles_since_write = None
 
+        # training locks still to come, as (cycles left, first lock), counted through waits alone
+        self.lock_countdown = [None] * CONTEXTS
+
     # settings
 
     def settings(self, context):
@@ -325,7 +332,11 @@ class ChannelTrackerModel:
 
     # script commands
 
+    def untimed(self):
+        self.lock_countdown = [None] * CONTEXTS
+
     def write(self, address, data):
+        self.untimed()
         if self.core_copy is not None:
             raise ScriptError("register write while the APB side is in reset")
         address &= 0xFFC
@@ -347,6 +358,7 @@ class ChannelTrackerModel:
 
     def read(self, address):
         """Return (value, known bits), or None for an access that errors."""
+        self.untimed()
         if self.core_copy is not None:
             raise ScriptError("register read while the APB side is in reset")
         address &= 0xFFC
@@ -368,12 +380,18 @@ class ChannelTrackerModel:
     def wait(self, cycles):
         if self.cycles_since_write is not None:
             self.cycles_since_write += cycles
+        for context, pending in enumerate(self.lock_countdown):
+            if pending is not None:
+                left = pending[0] - cycles
+                self.lock_countdown[context] = (left, pending[1]) if left > 0 else None
 
     def drain(self):
+        self.untimed()
         if self.cycles_since_write is not None:
             self.cycles_since_write += 600
 
     def core_reset(self, cycles):
+        self.untimed()
         self.core_resets += 1
         self.expected.append(("mark", self.core_resets))
         for state in self.contexts:
@@ -398,10 +416,20 @@ class ChannelTrackerModel:
         self.status_locked_first = 0
         self.status_unknown = 0xFFF
 
+        # a lock that comes after the assertion stays in the core and is delivered after the release
+        for context, pending in enumerate(self.lock_countdown):
+            if pending is not None:
+                if pending[1]:
+                    self.status_locked_first |= 1 << context
+                self.status_locked_any |= 1 << context
+                self._raise_event(1 << (8 + context))
+        self.untimed()
+
     def apb_reset_end(self):
         """The core keeps its copy until the first copy after the release."""
         if self.core_copy is None:
             raise ScriptError("APB reset ended without a start")
+        self.untimed()
         self.core_copy = None
         self._apply_enable()
         self.cycles_since_write = 0
@@ -416,6 +444,7 @@ class ChannelTrackerModel:
         if not (-2048 <= i <= 2047 and -2048 <= q <= 2047):
             raise ScriptError("sample out of range")
         state = self.contexts[context]
+        self.untimed()
 
         # settings snapshot at the first bin
         if state.symbol is None:
@@ -509,6 +538,7 @@ class ChannelTrackerModel:
                 state.estimate[k] = smooth(state.estimate[k], result[k], settings.weight)
 
         if symbol.training:
+            self.lock_countdown[context] = (LOCK_CYCLES, not state.locked)
             if not state.locked:
                 self.status_locked_first |= 1 << context
             self.status_locked_any |= 1 << context
@@ -550,7 +580,9 @@ class ChannelTrackerModel:
                 self.apb_reset_start()
             elif command == "apb_reset_end":
                 self.apb_reset_end()
-            elif command in ("figure_start", "figure_end"):
+            elif command in ("llr_hold", "llr_release"):
+                self.untimed()
+            elif command in ("figure_start", "figure_end", "order"):
                 pass
             else:
                 raise ScriptError(f"line {number}: unknown command {command}")

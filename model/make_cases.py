@@ -4,8 +4,8 @@ import os
 
 from channel_tracker_model import (
     ADDRESS_CONTEXT, ADDRESS_ENABLE, ADDRESS_STATUS, ADDRESS_STATUS_LIVE, ADDRESS_UPDATE,
-    MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, SETTLE_CYCLES, ChannelTrackerModel,
-    context_word, decide, update_word,
+    LOCK_CYCLES, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, SETTLE_CYCLES,
+    ChannelTrackerModel, context_word, decide, update_word,
 )
 from stimulus import (
     Channel, Generator, boundary_symbol, data_symbol, flat_channel, full_scale_training,
@@ -82,6 +82,19 @@ class Case:
     def figure_end(self, name):
         self.lines.append(f"figure_end {name}")
 
+    def llr_hold(self):
+        self.lines.append("llr_hold")
+        self.model.untimed()
+
+    def llr_release(self):
+        self.lines.append("llr_release")
+        self.model.untimed()
+
+    def order(self, last_served, waiting):
+        """Expect the waiting beats of each context in the scheduler's turn order."""
+        for context, count in serve_order(last_served, waiting):
+            self.lines.append(f"order {context} {count}")
+
     def beat(self, context, index, training, last, i, q):
         since = self.model.cycles_since_write
         if not self.open[context] and since is not None and since < SETTLE_CYCLES:
@@ -154,6 +167,13 @@ class Case:
 
     def script_text(self):
         return "\n".join(self.lines) + "\n"
+
+
+# turn order of the scheduler, from the last context served
+
+def serve_order(last_served, waiting):
+    return [((last_served + step) % 4, waiting[(last_served + step) % 4])
+            for step in range(4) if waiting.get((last_served + step) % 4)]
 
 
 # malformed symbols
@@ -231,6 +251,13 @@ def run_latency():
     case.send(case.training(0))
     for _ in range(10):
         case.send(case.data(0))
+    case.comment("a data and a training symbol that meet an idle context, each with the next symbol waiting")
+    case.settle()
+    case.send(case.data(0))
+    case.send(case.data(0))
+    case.settle()
+    case.send(case.training(0))
+    case.send(case.data(0))
     case.figure_end("update_latency")
     case.settle()
     case.read(ADDRESS_STATUS_LIVE)
@@ -501,6 +528,18 @@ def run_apb_reset():
     case.read(ADDRESS_STATUS_LIVE)
     case.write(ADDRESS_STATUS, 0xFFF)
     case.read(ADDRESS_STATUS)
+
+    case.comment("training updates that lock their context in the first clk cycles of an APB reset")
+    for cycles in (LOCK_CYCLES - 1, LOCK_CYCLES - 2, LOCK_CYCLES - 1, LOCK_CYCLES - 2):
+        case.program_context(0, MOD_QAM16)
+        case.enable(0x1)
+        case.send(case.training(0))
+        case.wait(cycles)
+        case.apb_reset_start()
+        case.wait(600)
+        case.apb_reset_end()
+        case.wait(300)
+        case.read(ADDRESS_STATUS)
     return case
 
 
@@ -509,6 +548,16 @@ def run_status():
     setup(case, range(4), [MOD_QPSK, MOD_QAM16, MOD_QAM64, MOD_QAM16], [30.0, 30.0, 30.0, 30.0])
     case.read(ADDRESS_STATUS)
     case.read(ADDRESS_STATUS_LIVE)
+
+    case.comment("three contexts wait behind llr_tready, then are served in turn")
+    case.llr_hold()
+    first = case.data(1)
+    case.send(first)
+    others = [case.data(0), case.data(2)]
+    case.send(*others)
+    case.order(1, {1: len(first), 0: len(others[0]), 2: len(others[1])})
+    case.llr_release()
+    case.settle(300)
     case.send(case.training(0), case.training(1))
     case.settle()
     case.read(ADDRESS_STATUS)

@@ -7,7 +7,7 @@ import pytest
 
 import make_cases
 from channel_tracker_model import (
-    BINS, GRID_UNIT, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, RECIPROCAL,
+    BINS, GRID_UNIT, LOCK_CYCLES, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, RECIPROCAL,
     THRESHOLD_GAIN, TRAINING_SIGN, TWIDDLE_COS, TWIDDLE_SIN, ChannelTrackerModel, ScriptError, bitrev6,
     context_word, decide, demap, forward_transform, inverse_transform, update_word,
 )
@@ -276,6 +276,17 @@ def test_apb_reset_keeps_the_copy_and_later_events():
     assert (value & known & 0xFFF, known & 0xFFF) == (0x001, 0x001)
     assert model.read(0x024)[0] == 0x0
     assert model.read(0x000)[0] == 0x0
+
+
+@pytest.mark.parametrize("cycles, known", [(LOCK_CYCLES - 1, True), (LOCK_CYCLES, False)])
+def test_apb_reset_keeps_a_later_lock(cycles, known):
+    channel = flat_channel()
+    model = trained_model(channel, Generator(44), MOD_QPSK, 30.0)
+    model.wait(cycles)
+    model.apb_reset_start()
+    model.apb_reset_end()
+    value, mask = model.read(0x020)
+    assert (value & mask & 0x100, mask & 0x100) == ((0x100, 0x100) if known else (0, 0))
 
 
 # (5) case files

@@ -14,7 +14,10 @@ module channel_tracker_tb;
     COMMAND_APB_RESET_START,
     COMMAND_APB_RESET_END,
     COMMAND_FIGURE_START,
-    COMMAND_FIGURE_END
+    COMMAND_FIGURE_END,
+    COMMAND_LLR_HOLD,
+    COMMAND_LLR_RELEASE,
+    COMMAND_ORDER
   } command_kind_t;
 
   typedef struct packed {
@@ -48,6 +51,10 @@ module channel_tracker_tb;
   localparam int STALL_CYCLES = 5000;
   localparam int WAITING_CYCLES = 16;
   localparam int ERROR_LIMIT = 10;
+
+  // update latency without contention (Channel tracker interface, section "Figures at the ports")
+  localparam int TRAINING_UPDATE_CYCLES = 357;
+  localparam int DATA_UPDATE_CYCLES = 348;
 
   localparam int FIGURE_SYMBOL_CYCLES = 0;
   localparam int FIGURE_UPDATE_LATENCY = 1;
@@ -177,6 +184,9 @@ module channel_tracker_tb;
   int        latency_max = 0;
   int        queued_samples = 0;
   int        queued_max = 0;
+  bit        llr_held = 1'b0;
+  int        order_due[$];
+  int        order_left = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -282,6 +292,15 @@ module channel_tracker_tb;
         "apb_reset_start": command.kind = COMMAND_APB_RESET_START;
         "apb_reset_end": command.kind = COMMAND_APB_RESET_END;
         "figure_start": command.kind = COMMAND_FIGURE_START;
+        "llr_hold": command.kind = COMMAND_LLR_HOLD;
+        "llr_release": command.kind = COMMAND_LLR_RELEASE;
+        "order": begin
+          command.kind = COMMAND_ORDER;
+          fields = $sscanf(text, "%s %d %d", word, values[0], values[1]) - 3;
+          command.context_id = values[0];
+          command.count = values[1];
+          if (values[0] < 0 || values[0] >= CONTEXTS || values[1] < 1) fields = -1;
+        end
         "figure_end": begin
           command.kind = COMMAND_FIGURE_END;
           fields = $sscanf(text, "%s %s", word, name) - 2;
@@ -480,6 +499,7 @@ module channel_tracker_tb;
     string     received;
     int        first;
     int        previous;
+    int        expected_latency;
 
     last_progress = cycle;
     beats_received++;
@@ -494,6 +514,17 @@ module channel_tracker_tb;
       return;
     end
     expected_head[context_id]++;
+    // turn order of the contexts after llr_tready was held
+    if (order_due.size() != 0) begin
+      if (script[order_due[0]].context_id != context_id)
+        fail($sformatf("order: beat %s where context %0d was due (%s)", received,
+                       script[order_due[0]].context_id, command_text(order_due[0])));
+      order_left--;
+      if (order_left == 0) begin
+        void'(order_due.pop_front());
+        if (order_due.size() != 0) order_left = script[order_due[0]].count;
+      end
+    end
     if (entry.bin != int'(data[35:30]) || entry.last != int'(last) || entry.llr != data[29:0])
       fail($sformatf("mismatch: received %s, expected %s (expected.txt line %0d)", received,
                      beat_text(context_id, entry.bin, entry.last, entry.llr), entry.line));
@@ -508,6 +539,11 @@ module channel_tracker_tb;
         if (met_idle_context(previous)) begin
           latency_samples++;
           if (cycle - accept_cycle[previous] > latency_max) latency_max = cycle - accept_cycle[previous];
+          // the latency window holds one context alone, whose symbols all update
+          expected_latency = script[previous].training ? TRAINING_UPDATE_CYCLES : DATA_UPDATE_CYCLES;
+          if (window_given[FIGURE_UPDATE_LATENCY] && cycle - accept_cycle[previous] != expected_latency)
+            fail($sformatf("update latency %0d cycles after the symbol that ends at %s, expected %0d",
+                           cycle - accept_cycle[previous], command_text(previous), expected_latency));
         end else begin
           queued_samples++;
           if (cycle - accept_cycle[previous] > queued_max) queued_max = cycle - accept_cycle[previous];
@@ -586,6 +622,7 @@ module channel_tracker_tb;
       end
       default: llr_tready = 1'b1;
     endcase
+    if (llr_held) llr_tready = 1'b0;
   end
 
   // stream rules
@@ -826,6 +863,22 @@ module channel_tracker_tb;
         repeat (2) @(negedge pclk);
       end
 
+      COMMAND_LLR_HOLD: begin
+        align_clk();
+        llr_held = 1'b1;
+        llr_tready = 1'b0;
+      end
+
+      COMMAND_LLR_RELEASE: begin
+        align_clk();
+        llr_held = 1'b0;
+      end
+
+      COMMAND_ORDER: begin
+        if (order_due.size() == 0) order_left = command.count;
+        order_due.push_back(index);
+      end
+
       default: ;
     endcase
     last_progress = cycle;
@@ -913,6 +966,9 @@ module channel_tracker_tb;
       if (expected_head[c] < expected[c].size())
         fail($sformatf("context %0d: expected.txt line %0d never reached", c, expected[c][expected_head[c]].line));
     end
+    if (order_due.size() != 0)
+      fail($sformatf("order: %0d beats of context %0d never came (%s)", order_left,
+                     script[order_due[0]].context_id, command_text(order_due[0])));
     $display("%0d beats received, %0d dropped by core resets, %0d cycles", beats_received, beats_dropped, cycle);
     report_figures();
     finish_run();
