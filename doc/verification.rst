@@ -228,7 +228,7 @@ A simulation without delays cannot tear the held word, so S6 shows the values th
 Mutants
 -------
 
-The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 26 and 14, in the mutant run of the working tree on top of 86dd29e. One further mutant of the first draw and two of the control draw were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode.
+The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 26 and 14, in the mutant run of the bench of 46b0f4e. One further mutant of the first draw and two of the control draw were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode.
 
 Three mutants that survived earlier runs are caught by checks of a cycle count or an order that the interface fixes (Channel tracker interface, sections "Configuration boundary", "Ordering and collisions" and "Figures at the ports").
 
@@ -271,7 +271,7 @@ Three mutants survive. Sign-off put each of them through the twelve runs, which 
 Coverage
 --------
 
-The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines (99.6%) and 464 of 468 branches (99.1%) in the mutant run of the working tree on top of 86dd29e. No exclusion is in force. The points below were not counted as reached.
+The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines (99.6%) and 464 of 468 branches (99.1%) in the mutant run of the bench of 46b0f4e. No exclusion is in force. The points below were not counted as reached.
 
 .. list-table::
    :header-rows: 1
