@@ -56,9 +56,13 @@ detailed_placement
 
 # clock tree
 # The fanout limit of 8 holds on the tree too, so leaves take clusters of 8.
+# The builder's obstruction-aware mode put every branch point of the engine's
+# tree on the edge of u_bank2, 300 to 600 um from its flops, which spread them
+# over 0.54 ns at the tree stage. Without it the spread was 0.20 ns and the
+# insertion delay 0.5 ns less, since the engine region holds no macro.
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets
+  -distance_between_buffers 200 -repair_clock_nets -no_obstruction_aware
 set_propagated_clock [all_clocks]
 
 # early sram branch
