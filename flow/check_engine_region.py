@@ -8,7 +8,6 @@ import odb
 MIN_SHARE = 98.0
 MAX_MISSING = 2.0
 HALO = 20.0
-SIDE_HALO = 40.0
 
 database_file, list_file = sys.argv[1], Path(sys.argv[2])
 if not list_file.is_file():
@@ -25,9 +24,9 @@ banks = [block.findInst(f"u_engine.u_bank{index}.u_macro") for index in range(4)
 if None in banks:
     sys.exit("FAIL engine region: a bank is not in the database")
 boxes = [bank.getBBox() for bank in banks]
-west = boxes[1].xMax() + round(SIDE_HALO * dbu)
+west = boxes[1].xMax() + round(HALO * dbu)
 south = boxes[0].yMax() + round(HALO * dbu)
-east = boxes[3].xMin() - round(SIDE_HALO * dbu)
+east = boxes[3].xMin() - round(HALO * dbu)
 top = boxes[2].yMin() - round(HALO * dbu)
 
 inside = 0.0

@@ -176,8 +176,11 @@ def check_keepouts(block, dbu, macros):
         box = inst.getBBox()
         halo = inst.getHalo()
         if halo is not None:
-            boxes.append((inst.getName(), box.xMin() - halo.xMin(), box.yMin() - halo.yMin(),
-                          box.xMax() + halo.xMax(), box.yMax() + halo.yMax()))
+            # a halo is given in the macro's own axes and turns with it
+            west, south, east, north = halo.xMin(), halo.yMin(), halo.xMax(), halo.yMax()
+            if inst.getOrient() in ("R90", "R270", "MXR90", "MYR90"):
+                west, south, east, north = south, west, north, east
+            boxes.append((inst.getName(), box.xMin() - west, box.yMin() - south, box.xMax() + east, box.yMax() + north))
     inside = {}
     for inst in block.getInsts():
         if inst.getMaster().isBlock() or not inst.isPlaced():

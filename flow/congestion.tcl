@@ -89,8 +89,8 @@ proc floorplan_areas {} {
   }
   set core [$block getCoreArea]
   return [list \
-    "engine region" [list [expr {[$bank1 xMax] + 40 * $dbu}] [expr {[$bank0 yMax] + 20 * $dbu}] \
-      [expr {[$bank3 xMin] - 40 * $dbu}] [expr {[$bank2 yMin] - 20 * $dbu}]] \
+    "engine region" [list [expr {[$bank1 xMax] + 20 * $dbu}] [expr {[$bank0 yMax] + 20 * $dbu}] \
+      [expr {[$bank3 xMin] - 20 * $dbu}] [expr {[$bank2 yMin] - 20 * $dbu}]] \
     "corner between u_bank2 and u_bank3" [list [$bank2 xMax] [$bank3 yMax] [$bank3 xMin] [$bank2 yMax]] \
     "corner between u_bank0 and u_bank3" [list [$bank0 xMax] [$core yMin] [$bank3 xMin] [$bank3 yMin]]]
 }

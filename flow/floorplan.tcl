@@ -111,8 +111,9 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # side, so that its north-east and south-east corners open to the rest of the
 # core. The other units fill the band above u_bank2 and the east part of the
 # core, with u_reliability on the south edge at the east, its pins up. The
-# halo is 40 um east and west of every macro, where it also takes the 40 um
-# strip to the core edge, and 20 um north and south.
+# halo is 40 um at the ends of a macro, where it also takes the 40 um strip to
+# the core edge, and 20 um along its long edges. Halos and the row cuts are
+# given in the macro's own axes, so they turn with the upright banks.
 set halo 20.0
 set side_halo 40.0
 set wide_width 702.83
@@ -120,7 +121,7 @@ set narrow_width 419.95
 set macro_height 136.97
 set edge 40.0
 set region_size 760.0
-set region_west [expr {$core_x + $edge + $macro_height + $side_halo}]
+set region_west [expr {$core_x + $edge + $macro_height + $halo}]
 set region_south [expr {$core_y + $macro_height + $halo}]
 set region_east [expr {$region_west + $region_size}]
 set region_north [expr {$region_south + $region_size}]
@@ -130,7 +131,7 @@ set places [dict create \
   u_bank0 [list $bank_x $core_y MX] \
   u_bank1 [list [expr {$core_x + $edge}] $region_south R90] \
   u_bank2 [list $bank_x [expr {$region_north + $halo}] R0] \
-  u_bank3 [list [expr {$region_east + $side_halo}] $region_south MXR90] \
+  u_bank3 [list [expr {$region_east + $halo}] $region_south MXR90] \
   u_symbol_buffer [list [expr {$core_x + $edge}] $north R0] \
   u_estimate [list [expr {$core_x + $core_width - $edge - $wide_width}] $north R0] \
   u_reliability [list [expr {$core_x + $core_width - $edge - $narrow_width}] $core_y MX]]

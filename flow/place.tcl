@@ -135,8 +135,8 @@ while {[llength $queue]} {
 foreach index {0 1 2 3} {
   set bank$index [[$block findInst u_engine.u_bank$index.u_macro] getBBox]
 }
-set region_box [list [expr {[$bank1 xMax] + 41 * $dbu}] [expr {[$bank0 yMax] + 21 * $dbu}] \
-  [expr {[$bank3 xMin] - 41 * $dbu}] [expr {[$bank2 yMin] - 21 * $dbu}]]
+set region_box [list [expr {[$bank1 xMax] + 21 * $dbu}] [expr {[$bank0 yMax] + 21 * $dbu}] \
+  [expr {[$bank3 xMin] - 21 * $dbu}] [expr {[$bank2 yMin] - 21 * $dbu}]]
 set engine_region [odb::dbRegion_create $block engine_region]
 $engine_region setRegionType EXCLUSIVE
 odb::dbBox_create $engine_region {*}$region_box
