@@ -280,7 +280,7 @@ The four banks stand round a square engine region of 760 um at the south-west co
      - south edge, east
      - gate, north
 
-``u_bank0`` and ``u_bank2`` end 40 um short of the region's east side, and the upright banks start level with its south side, so that the region's north-east and south-east corners open to the rest of the core. The load, unload and job interfaces leave through these corners. The other units fill the band above ``u_bank2`` and the east part of the core. Macros have halos of 40 um east and west and 20 um north and south, and the pocket west of ``u_bank0`` and south of ``u_bank1`` is closed to cells. Bins enter on the west edge above ``u_bank2``, LLRs leave on the east edge, and APB, clocks, resets and scan are on the north edge, in the gap between the north macros, which a soft blockage keeps free of logic. Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal straps that cross the supply pins of the horizontal SRAMs on Metal4, and TopMetal1 vertical straps that carry the block's supply pins and cross the supply pins of the upright banks. TopMetal2 is left to the chip.
+``u_bank0`` and ``u_bank2`` end 40 um short of the region's east side, and the upright banks start level with its south side, so that the region's north-east and south-east corners open to the rest of the core. The load, unload and job interfaces leave through these corners. The other units fill the band above ``u_bank2`` and the east part of the core. Each macro has a halo of 40 um at its ends and 20 um along its long edges, so the upright banks keep 20 um at their pin edges, as the horizontal ones do. The pocket west of ``u_bank0`` and south of ``u_bank1`` is closed to cells. Bins enter on the west edge above ``u_bank2``, LLRs leave on the east edge, and APB, clocks, resets and scan are on the north edge, in the gap between the north macros, which a soft blockage keeps free of logic. Signals use Metal1 to Metal5. The grid is Metal1 rails, Metal5 horizontal straps that cross the supply pins of the horizontal SRAMs on Metal4, and TopMetal1 vertical straps that carry the block's supply pins and cross the supply pins of the upright banks. TopMetal2 is left to the chip.
 
 The engine's cells are its flops and SRAMs and the logic that only they feed, or that mixes their outputs with others' on the way to an engine input. They are held in an exclusive region between the banks' halos during global placement, and released before legalization so that later buffers are placed freely. The region is sized for the 356,000 um2 that the engine takes with the placer's padding at the placer's density for the other units (about 0.66). All of the engine area lay in the region after placement at a91c190 (16,864 cells, 252,505 um2).
 

@@ -53,7 +53,7 @@ The widths of the channel floorplans are the core's 2,004 um. In them the engine
 
 .. image:: floorplan_channel_congestion.png
 
-Candidate (b) turns ``u_bank1`` and ``u_bank3`` upright (R90 and MXR90, which the macro's SYMMETRY X Y R90 allows) and puts all four pin edges round one square. Their supply pins then run east to west, along the Metal5 straps, and the power grid joins them to the TopMetal1 straps that cross them instead (at least 16 vias on every supply pin, by the power grid stage's own count). A first try took the region's box out to the core's south-west corner. The placer then filled the small pockets beside ``u_bank1``, and legalization moved those cells out of the region, north of it, so that the worst path (-1.916 ns, from ``u_engine.u_sequencer.stage[2]``) ran from the region to cells at (121, 987) um and back. The region now lies between the halos of the four banks, 1 um inside them, and the pocket west of ``u_bank0`` and south of ``u_bank1`` is closed by a placement blockage. A square of 700 um was also set up. The placer gave it a target density of 0.91 against 0.61 for the rest, so it was stopped before the end of placement. At 760 um both sit near the same density (0.77 and 0.66 at placement).
+Candidate (b) turns ``u_bank1`` and ``u_bank3`` upright (R90 and MXR90, which the macro's SYMMETRY X Y R90 allows) and puts all four pin edges round one square. Their supply pins then run east to west, along the Metal5 straps, and the power grid joins them to the TopMetal1 straps that cross them instead (at least 16 vias on every supply pin, by the power grid stage's own count). A first try took the region's box out to the core's south-west corner. The placer then filled the small pockets beside ``u_bank1``, and legalization moved those cells out of the region, north of it, so that the worst path (-1.916 ns, from ``u_engine.u_sequencer.stage[2]``) ran from the region to cells at (121, 987) um and back. The region now lies between the halos of the four banks, 1 um inside them, and the pocket west of ``u_bank0`` and south of ``u_bank1`` is closed by a placement blockage. A square of 700 um was also set up. The placer gave it a target density of 0.91 against 0.61 for the rest, so it was stopped before the end of placement. At 760 um both sit near the same density (0.77 and 0.66 at placement). The row cuts and halos are given in the macro's own axes, so the upright banks first kept 20 um at their pin edges where the region and the halo check assumed 40, and 585 cells of other units stood in the two strips between. The region now starts at the 20 um halo (0b138b0).
 
 The worst placed path of (b) is inside ``u_gate`` (``collect_index[1]`` to ``entry_data[2][40]``, -0.001 ns). The corner between ``u_bank2`` and ``u_bank3``, through which the load and unload buses leave the region, is the busiest area at global route (Metal2 at 84% and 107 of its 290 gcells over 90%), with no gcell over its capacity.
 
