@@ -149,31 +149,137 @@ foreach inst [lsort -unique $branch] {
   odb::dbNet_destroy $output
 }
 
-set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-foreach side {west east} {
-  set group {}
+# Leaves within 300 um of each other, such as the two banks of a column,
+# share a buf_8 at their centre behind their side's buffer, so that the side's
+# buffer drives one long net to them rather than one to each.
+proc centre {insts} {
   set sum_x 0
   set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  return [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+}
+
+proc leaf_clusters {leaves reach} {
+  set clusters {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set joined [list $leaf]
+    set kept {}
+    foreach cluster $clusters {
+      set near 0
+      foreach other $cluster {
+        lassign [$other getLocation] other_x other_y
+        if {abs($x - $other_x) + abs($y - $other_y) <= $reach} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend joined {*}$cluster
+      } else {
+        lappend kept $cluster
+      }
+    }
+    set clusters [lappend kept $joined]
+  }
+  return $clusters
+}
+
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+set side_buffers 0
+foreach side {west east} {
+  set group {}
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
     if {($x < $middle) == ($side eq "west")} {
       lappend group $leaf
-      incr sum_x $x
-      incr sum_y $y
     }
   }
   if {![llength $group]} {
     continue
   }
+  set clusters [leaf_clusters $group [expr {300 * $dbu}]]
   set side_net [odb::dbNet_create $block sram_clock_$side]
   $side_net setSigType CLOCK
+  set places [lmap cluster $clusters {centre $cluster}]
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
   add_buffer sram_clock_${side}_buffer sg13g2_buf_8 [[$sram_root findITerm X] getNet] $side_net \
-    [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-  foreach leaf $group {
-    [$leaf findITerm A] connect $side_net
+    [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]
+  incr side_buffers
+  set index 0
+  foreach cluster $clusters place $places {
+    if {[llength $cluster] == 1} {
+      [[lindex $cluster 0] findITerm A] connect $side_net
+      continue
+    }
+    set cluster_net [odb::dbNet_create $block sram_clock_$side$index]
+    $cluster_net setSigType CLOCK
+    add_buffer sram_clock_$side${index}_buffer sg13g2_buf_8 $side_net $cluster_net {*}$place
+    foreach leaf $cluster {
+      [$leaf findITerm A] connect $cluster_net
+    }
+    incr side_buffers
+    incr index
   }
 }
-puts "sram branch: [llength [lsort -unique $branch]] buffers and $dummies dummy loads of the builder replaced by two buffers"
+puts "sram branch: [llength [lsort -unique $branch]] buffers and $dummies dummy loads of the builder replaced by $side_buffers buffers"
+
+# repeaters on the branch
+# The net from sram_clock_root to a side buffer runs about 1,300 um. After
+# global route it took 1.0 ns against 0.5 ns in the placement estimate, so
+# the banks' lead came out 0.1 to 0.25 ns below the one tuned here. Each load
+# of the branch over 600 um from its driver is reached through buf_8
+# repeaters on the line between them, so that the routed lead follows the
+# estimate.
+proc repeat_clock_load {pin spacing} {
+  set block [ord::get_db_block]
+  set net [$pin getNet]
+  lassign [[driver_of $net] getLocation] x0 y0
+  lassign [[$pin getInst] getLocation] x1 y1
+  set count [expr {int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)) - 1}]
+  if {$count < 1} {
+    return 0
+  }
+  set name [[$pin getInst] getName]
+  $pin disconnect
+  for {set step 1} {$step <= $count} {incr step} {
+    set output [odb::dbNet_create $block ${name}_repeated$step]
+    $output setSigType CLOCK
+    add_buffer ${name}_repeater$step sg13g2_buf_8 $net $output \
+      [expr {$x0 + ($x1 - $x0) * $step / ($count + 1)}] [expr {$y0 + ($y1 - $y0) * $step / ($count + 1)}]
+    set net $output
+  }
+  $pin connect $net
+  return $count
+}
+
+set repeaters 0
+set branch_nets [list [[$sram_root findITerm X] getNet]]
+for {set level 0} {$level < [llength $branch_nets]} {incr level} {
+  foreach pin [[lindex $branch_nets $level] getITerms] {
+    set inst [$pin getInst]
+    if {![$pin isInputSignal] || [$inst isBlock] || $inst in $leaves} {
+      continue
+    }
+    lappend branch_nets [[$inst findITerm X] getNet]
+  }
+}
+foreach net $branch_nets {
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr repeaters [repeat_clock_load $pin [expr {600 * $dbu}]]
+    }
+  }
+}
+puts "sram branch: $repeaters repeaters"
 
 # clock fanout
 # On a small gated tree the builder leaves out the buffers of the short
