@@ -352,11 +352,13 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 
-# unrouted nets
-# Some nets of the edits came out of incremental routing with no wire, such as
-# a net between two abutting delay cells, and marking them again did not help.
-# A full global route then gives every net its guide, and the detailed router
-# keeps the wires that are there.
+# full route pass
+# The incremental route of the ECO nets is followed by a global route of every
+# net and a detailed route that keeps the wires in place. In the run of
+# d16491a the incremental route alone left clk and a tie net open, which
+# neither the router nor the flow's reports showed and sign-off's routing
+# check found. The full pass gives every net its guide, and the detailed
+# router completes the nets that are open.
 proc unrouted_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -369,15 +371,13 @@ proc unrouted_nets {} {
 }
 
 set open_nets [unrouted_nets]
+puts "unrouted nets after the incremental route: [llength $open_nets] [lmap net $open_nets {$net getName}]"
+global_route
+detailed_route {*}$route_args
+set open_nets [unrouted_nets]
 if {[llength $open_nets]} {
-  puts "unrouted nets: [lmap net $open_nets {$net getName}]"
-  global_route
-  detailed_route {*}$route_args
-  set open_nets [unrouted_nets]
-  if {[llength $open_nets]} {
-    write_db $build/eco/route_failed.odb
-    error "nets left without wires: [lmap net $open_nets {$net getName}]"
-  }
+  write_db $build/eco/route_failed.odb
+  error "nets left without wires: [lmap net $open_nets {$net getName}]"
 }
 check_antennas -report_file $build/eco/antennas.rpt
 
