@@ -189,8 +189,12 @@ set_io_pin_constraint -pin_names [get_ports bin_*] -region left:$band_bottom-$ba
 set_io_pin_constraint -pin_names [get_ports llr_*] -region right:[expr {$core_y + $macro_height + $side_halo}]-$band_top
 set north_pins [get_ports {clk rst_n pclk presetn apb_* test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $north_pins -region top:$gap_left-$gap_right
-place_pin -pin_name clk -layer Metal4 -location [list [expr {($gap_left + $gap_right) / 2}] $die_top] -pin_size {0.2 0.8} -force_to_die_boundary
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+# The other pins keep 5 um from clk, since place_pins set two of them against
+# it, which the router could not space apart on Metal4.
+set clk_x [expr {($gap_left + $gap_right) / 2}]
+place_pin -pin_name clk -layer Metal4 -location [list $clk_x $die_top] -pin_size {0.2 0.8} -force_to_die_boundary
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks \
+  -exclude top:[expr {$clk_x - 5}]-[expr {$clk_x + 5}]
 
 # ties
 repair_tie_fanout -separation 5 [lindex [get_lib_pins */sg13g2_tiehi/L_HI] 0]
