@@ -118,3 +118,48 @@ Second review
      - serious
      - The held word is reloaded only when the acknowledge has returned, and writes in between are merged into the next copy.
      - Bench run ``directed``, script lines 4462 to the end (a ``trunc_length`` write one to two ``pclk`` cycles after a core reset ends, five times, twice with the first training bin accepted before the write). A simulation without delays cannot tear the held word, so the crossing rests on the request and acknowledge protocol and on the crossings check of sign-off (planned).
+
+Closure cases
+-------------
+
+The cases below were read from the run records, the worst paths and the layout picture of the third full pass (ab34e37), and each names the run or test that settles it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The second bank row cuts the engine. The 235 um channel held about two thirds of the engine, and every worst path was a butterfly product of ``u_engine.units[1]`` north of ``u_bank2`` routed round the end of the macro to ``u_engine.difference_word`` in the channel.
+     - serious
+     - The four banks stand round a square engine region of 760 um, ``u_bank1`` and ``u_bank3`` upright, and the engine's cells are held in an exclusive region for global placement (Channel tracker specification, section "Floorplan"). No RTL change was needed.
+     - Run record "Engine floorplan": all of the engine area in its region, placed setup -0.113 ns, no overflow at global route (0b138b0). ``make check-engine-region`` and its bad case.
+   * - C2
+     - The worst path had 0.30 ns of clock skew against it, as large as the miss.
+     - serious
+     - The tree is built without the builder's obstruction-aware mode, which had put the branch points of the engine's tree on a macro edge in both floorplans.
+     - Run record "Clock tree skew and SRAM lead": engine flops spread 0.20 ns against 0.54 ns at the tree stage, ``flow/skew_report.tcl``.
+   * - C3
+     - Sign-off read 0.596 ns on an SRAM input that the flow put under 0.5 ns, and hold slack 22 ps apart at ``B_DIN[26]``.
+     - serious
+     - The flow scales only the capacitance for the slow and fast SPEF, as sign-off does, and reads the SPEF before the SDC as well. The SRAM slew gap came from rerouting in the ECO, not from extraction.
+     - Run record "Flow and sign-off extraction": offsets on the 200 worst endpoints at ab34e37, and equal worst slack at both corners after the change (d16491a).
+   * - C4
+     - The banks' SRAM clock lead was 0.725 to 0.763 ns at the slow corner, under the planned 0.8 ns.
+     - minor
+     - Repeaters on the long nets of the SRAM branch, so that the routed lead follows the tuned one.
+     - Run record "Clock tree skew and SRAM lead", and the SRAM lead of the closing run in its run record.
+   * - C5
+     - Six mutants survived every run.
+     - minor
+     - Exact update latency, lock timing and turn order between contexts are stated in the interface and checked by the bench, and a proof shows that bit 4 of the gate's low partial product changes no output.
+     - Test plan, section "Mutants": 28 of 30 and 19 of 20 caught, two survivors listed with their reasons. ``make proofs``.
+   * - C6
+     - The block had no spare cells for metal-only changes.
+     - minor
+     - 73 spare sets on a 12 by 9 grid, placed before the tree (Channel tracker specification, section "Spare cells").
+     - Placement of a91c190 and later. The cell, utilization and hold-buffer checks count the spares as they are.
