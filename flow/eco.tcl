@@ -352,13 +352,12 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 
-# full route pass
-# The incremental route of the ECO nets is followed by a global route of every
-# net and a detailed route that keeps the wires in place. In the run of
-# d16491a the incremental route alone left clk and a tie net open, which
-# neither the router nor the flow's reports showed and sign-off's routing
-# check found. The full pass gives every net its guide, and the detailed
-# router completes the nets that are open.
+# unrouted nets
+# Every net that the edits make gets a guide from the incremental route, and
+# none was left without a wire in the runs of d16491a and 0283415. A net that
+# is, gets a full global route, and the detailed router keeps the wires that
+# are there. Before the incremental route started ahead of the edits, 65 nets
+# of ab34e37 took that path.
 proc unrouted_nets {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -371,13 +370,60 @@ proc unrouted_nets {} {
 }
 
 set open_nets [unrouted_nets]
-puts "unrouted nets after the incremental route: [llength $open_nets] [lmap net $open_nets {$net getName}]"
-global_route
-detailed_route {*}$route_args
-set open_nets [unrouted_nets]
+puts "unrouted nets after the incremental route: [llength $open_nets]"
 if {[llength $open_nets]} {
+  global_route
+  detailed_route {*}$route_args
+  set open_nets [unrouted_nets]
+  if {[llength $open_nets]} {
+    write_db $build/eco/route_failed.odb
+    error "nets left without wires: [lmap net $open_nets {$net getName}]"
+  }
+}
+
+# ports
+# In the run of d16491a the ECO's detailed route cut clk from its port, whose
+# Metal4 pin abutted two others, and nothing but sign-off's routing check saw
+# it. A port whose net's wire has no point on the port's pin stops the stage.
+proc cut_ports {} {
+  set cut {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set boxes {}
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set reached 0
+    while {!$reached && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+            $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_VWIRE]} {
+        lassign [$decoder getPoint] x y
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set reached 1
+          }
+        }
+      }
+    }
+    if {!$reached} {
+      lappend cut [$port getName]
+    }
+  }
+  return $cut
+}
+
+set cut [cut_ports]
+if {[llength $cut]} {
   write_db $build/eco/route_failed.odb
-  error "nets left without wires: [lmap net $open_nets {$net getName}]"
+  error "ports cut from their nets: $cut"
 }
 check_antennas -report_file $build/eco/antennas.rpt
 
