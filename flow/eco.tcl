@@ -284,6 +284,53 @@ if {"slow" in $corners} {
   repair_design
 
   repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+
+  # useful skew
+  # The misses left after sizing are paths of drive-1 logic that sizing can't
+  # shorten. A flop that misses setup by up to 0.15 ns, and whose own outgoing
+  # paths have 0.3 ns to spare, takes its clock through a buf_4 beside it,
+  # which moves its capture edge about 0.1 ns later at the slow corner. Flops
+  # of one clock net share the buffer. Hold at these flops is repaired below.
+  # The endpoints are listed first, since a later path search frees the
+  # paths of an earlier one.
+  set misses {}
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      lappend misses [list [$iterm getInst] [get_property $path slack]]
+    }
+  }
+  set skewed [dict create]
+  foreach miss $misses {
+    lassign $miss inst slack
+    if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || $slack < -0.15} {
+      continue
+    }
+    set outgoing [find_timing_paths -path_delay max -corner slow -from [get_pins [$inst getName]/CLK] -group_path_count 1]
+    if {[llength $outgoing] && [get_property [lindex $outgoing 0] slack] < 0.3} {
+      continue
+    }
+    dict lappend skewed [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set skew_buffers 0
+  dict for {net insts} $skewed {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $insts {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -load_pins [lmap inst $insts {get_pins [$inst getName]/CLK}] \
+      -location [list [expr {double($sum_x) / [llength $insts] / $dbu}] [expr {double($sum_y) / [llength $insts] / $dbu}]] \
+      -buffer_name ${net}_skew_buffer -net_name ${net}_skew
+    puts "useful skew: [llength $insts] flops of $net behind ${net}_skew_buffer: [lmap inst $insts {$inst getName}]"
+    incr skew_buffers
+  }
+  puts "useful skew: $skew_buffers buffers"
+  if {$skew_buffers} {
+    repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+  }
 }
 if {"fast" in $corners} {
   repair_timing -hold -hold_margin 0.03 -verbose

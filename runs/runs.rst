@@ -215,3 +215,69 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 62,464
      - 973,518
      - ``third_pass.rst``
+   * - floorplan (a), channel 300 um, engine region
+     - 86dd29e and a trial change
+     - global route of the placed database
+     - -0.500
+     - -1.251
+     - 
+     - 674
+     - 
+     - 
+     - 
+     - ``floorplan.rst``
+   * - floorplan (a), channel 330 um, engine region
+     - 86dd29e and a trial change
+     - global route of the placed database
+     - -1.312
+     - -7.141
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``floorplan.rst``
+   * - floorplan (b), square region, first try
+     - 86dd29e and a trial change
+     - placement
+     - -1.916
+     - -14.349
+     - 
+     - 
+     - 
+     - 57,949
+     - 915,035
+     - ``floorplan.rst``
+   * - floorplan (b), 760 um square
+     - a91c190
+     - global route of the placed database
+     - -0.001
+     - -0.001
+     - 
+     - 0
+     - 
+     - 57,753
+     - 911,700
+     - ``floorplan.rst``
+   * - square floorplan, obstruction-aware tree
+     - d16491a and f5cb4bc
+     - signoff run
+     - -0.066
+     - -0.277
+     - 0.022
+     - 0
+     - pass
+     - 65,715
+     - 1,001,471
+     - ``clock_tree.rst``, ``extraction.rst``
+   * - square floorplan, halos of the upright banks
+     - 0b138b0
+     - detailed route, stopped at two spacing violations at the clk pin
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
+     - ``floorplan.rst``
