@@ -8,7 +8,7 @@ GUI_RUN = QT_QPA_PLATFORM=offscreen
 # make targets of the project's own checks, run by the signoff target
 OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region check-views-timing check-views-lef
 
-.PHONY: cts groute route routed eco finish gds views signoff
+.PHONY: cts groute route routed eco eco-routed eco-second finish gds views signoff
 
 # one session for each corner, which is how sign-off times the layout
 define corner_reports
@@ -80,14 +80,43 @@ $(BUILD)/eco/route.odb: $(BUILD)/eco/inputs.sha256
 	  || { tail -20 $(BUILD)/eco/eco.log; exit 1; }
 	@cat $(BUILD)/eco/eco_summary.txt $(BUILD)/eco/time.txt
 
+# extraction of the first round
+eco-routed: $(BUILD)/eco_routed/final.odb
+
+$(BUILD)/eco_routed/inputs.sha256: $(BUILD)/eco/route.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco/route.odb)
+
+$(BUILD)/eco_routed/final.odb: $(BUILD)/eco_routed/inputs.sha256
+	BUILD=$(BUILD) ROUTED=$(BUILD)/eco/route.odb FINAL=$(BUILD)/eco_routed $(GUI_RUN) $(TIME_STAGE) $(BUILD)/eco_routed/time.txt \
+	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/eco_routed/finish.log 2>&1 || { tail -20 $(BUILD)/eco_routed/finish.log; exit 1; }
+	$(call corner_reports,$(BUILD)/eco_routed/final.odb,$(BUILD)/eco_routed/channel_tracker,$(BUILD)/eco_routed/corner)
+	@cat $(BUILD)/eco_routed/summary.txt $(BUILD)/eco_routed/time.txt
+
+# second round
+# The first round's own reroute moved the last misses: in the run of 1af7b22
+# its repair ended at +0.001 ns setup and +0.030 ns hold on its estimates, and
+# the extracted result at -0.075 ns setup and -0.054 ns hold at the SRAM
+# inputs. The second round repairs that extraction with a hold margin of
+# 0.08 ns, which covers the swing of the first round's reroute.
+eco-second: $(BUILD)/eco_second/route.odb
+
+$(BUILD)/eco_second/inputs.sha256: $(BUILD)/eco_routed/final.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/eco_routed/final.odb \
+	  $(foreach corner,slow fast,$(BUILD)/eco_routed/channel_tracker_$(corner).spef),second round)
+
+$(BUILD)/eco_second/route.odb: $(BUILD)/eco_second/inputs.sha256
+	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_routed ECO_OUT=$(BUILD)/eco_second ECO_HOLD_MARGIN=0.08 $(TIME_STAGE) $(BUILD)/eco_second/time.txt \
+	  $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco_second/eco.log 2>&1 || { tail -20 $(BUILD)/eco_second/eco.log; exit 1; }
+	@cat $(BUILD)/eco_second/eco_summary.txt $(BUILD)/eco_second/time.txt
+
 # fill, final database and extraction
 finish: $(BUILD)/final/final.odb
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco/route.odb)
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_second/route.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_second/route.odb)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
-	BUILD=$(BUILD) ROUTED=$(BUILD)/eco/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
+	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_second/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
 	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -20 $(BUILD)/final/finish.log; exit 1; }
 	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner)
 	@cat $(BUILD)/final/summary.txt $(BUILD)/final/time.txt

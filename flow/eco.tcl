@@ -1,5 +1,6 @@
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
-file mkdir $build/eco
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build/eco"}]
+file mkdir $out
 
 # options
 # ECO_CORNERS=fast repairs hold as sign-off sees it, with only the fast corner
@@ -8,8 +9,10 @@ file mkdir $build/eco
 # ECO_SDC=constraints/shift.sdc repairs hold in shift mode, where rst_n is timed
 # as a synchronous input. One session takes one mode, since port delays with a
 # reference pin can't be replaced. ECO_IN names the folder of the database and
-# SPEF to start from, such as the eco folder of an earlier round.
+# SPEF to start from, such as the extracted result of an earlier round, and
+# ECO_OUT the folder of the result. ECO_HOLD_MARGIN sets the hold margin.
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/func.sdc"}]
 set start [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build/routed"}]
 set design_file $start/final.odb
@@ -333,7 +336,7 @@ if {"slow" in $corners} {
   }
 }
 if {"fast" in $corners} {
-  repair_timing -hold -hold_margin 0.03 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
 # placement of new and resized cells
@@ -389,10 +392,10 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: wires of $touched nets removed"
-global_route -end_incremental -congestion_report_file $build/eco/congestion.rpt
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # detailed route
-set route_args [list -output_drc $build/eco/drc.rpt -output_maze $build/eco/maze.log -verbose 1]
+set route_args [list -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
@@ -423,7 +426,7 @@ if {[llength $open_nets]} {
   detailed_route {*}$route_args
   set open_nets [unrouted_nets]
   if {[llength $open_nets]} {
-    write_db $build/eco/route_failed.odb
+    write_db $out/route_failed.odb
     error "nets left without wires: [lmap net $open_nets {$net getName}]"
   }
 }
@@ -469,17 +472,17 @@ proc cut_ports {} {
 
 set cut [cut_ports]
 if {[llength $cut]} {
-  write_db $build/eco/route_failed.odb
+  write_db $out/route_failed.odb
   error "ports cut from their nets: $cut"
 }
-check_antennas -report_file $build/eco/antennas.rpt
+check_antennas -report_file $out/antennas.rpt
 
-set report [open $build/eco/drc.rpt]
+set report [open $out/drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $report]]
 close $report
 puts "router violations: $violations"
-write_db $build/eco/route.odb
-set summary [open $build/eco/eco_summary.txt w]
+write_db $out/route.odb
+set summary [open $out/eco_summary.txt w]
 puts $summary "before the eco: $before"
 puts $summary "eco: [llength $changed] new or resized cells, wires of $touched nets rerouted, $violations router violations"
 close $summary
