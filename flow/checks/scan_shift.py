@@ -13,6 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from liberty_models import parse_liberty, ports_of, write_models  # noqa: E402
 
 CHAINS = 8
+SPARE = re.compile(r"spare\d+_")
 TOP = "channel_tracker"
 KIT = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = [
@@ -174,7 +175,8 @@ def trace(netlist, library):
                 problems.append(f"chain {index} starts at {instance} ({cell})")
                 break
         chains.append((list(reversed(members)), inverted))
-    loose = sorted(flops - chained)
+    # spare flops for metal-only changes are on no chain, with their inputs tied
+    loose = sorted(name for name in flops - chained if not SPARE.match(name))
     if loose:
         problems.append(f"{len(loose)} scan flops are on no chain, such as {loose[0]}")
     return chains, problems
