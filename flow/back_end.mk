@@ -124,16 +124,20 @@ $(BUILD)/eco_second_routed/final.odb: $(BUILD)/eco_second_routed/inputs.sha256
 
 # third round
 # The second round of 5387e47 ended at +0.030 ns setup and -0.004 ns hold at
-# one SRAM data input at the fast corner, again moved by its own reroute, so a
-# third round repairs its extraction in the same way.
+# B_DIN[15] of u_bank0 at the fast corner, which its repair had put at over
+# 0.08 ns. With both corners loaded the clock latencies mix, and a third round
+# of both corners left that pin at -0.009 ns (f4caa34). The third round
+# therefore loads the fast corner alone and repairs hold only, as sign-off
+# times it.
 eco-third: $(BUILD)/eco_third/route.odb
 
 $(BUILD)/eco_third/inputs.sha256: $(BUILD)/eco_second_routed/final.odb FORCE
 	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl constraints/func.sdc \
-	  $(BUILD)/eco_second_routed/final.odb $(foreach corner,slow fast,$(BUILD)/eco_second_routed/channel_tracker_$(corner).spef),third round)
+	  $(BUILD)/eco_second_routed/final.odb $(BUILD)/eco_second_routed/channel_tracker_fast.spef,third round fast hold 0.05)
 
 $(BUILD)/eco_third/route.odb: $(BUILD)/eco_third/inputs.sha256
-	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_second_routed ECO_OUT=$(BUILD)/eco_third ECO_HOLD_MARGIN=0.08 $(TIME_STAGE) $(BUILD)/eco_third/time.txt \
+	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_second_routed ECO_OUT=$(BUILD)/eco_third ECO_CORNERS=fast ECO_HOLD_MARGIN=0.05 \
+	  $(TIME_STAGE) $(BUILD)/eco_third/time.txt \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco_third/eco.log 2>&1 || { tail -20 $(BUILD)/eco_third/eco.log; exit 1; }
 	@cat $(BUILD)/eco_third/eco_summary.txt $(BUILD)/eco_third/time.txt
 
