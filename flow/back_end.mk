@@ -8,7 +8,7 @@ GUI_RUN = QT_QPA_PLATFORM=offscreen
 # make targets of the project's own checks, run by the signoff target
 OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region check-views-timing check-views-lef
 
-.PHONY: cts groute route routed eco eco-routed eco-second eco-second-routed eco-third finish gds views signoff
+.PHONY: cts groute route routed eco eco-routed eco-second finish gds views signoff
 
 # one session for each corner, which is how sign-off times the layout
 define corner_reports
@@ -109,46 +109,14 @@ $(BUILD)/eco_second/route.odb: $(BUILD)/eco_second/inputs.sha256
 	  $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco_second/eco.log 2>&1 || { tail -20 $(BUILD)/eco_second/eco.log; exit 1; }
 	@cat $(BUILD)/eco_second/eco_summary.txt $(BUILD)/eco_second/time.txt
 
-# extraction of the second round
-eco-second-routed: $(BUILD)/eco_second_routed/final.odb
-
-$(BUILD)/eco_second_routed/inputs.sha256: $(BUILD)/eco_second/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_second/route.odb)
-
-$(BUILD)/eco_second_routed/final.odb: $(BUILD)/eco_second_routed/inputs.sha256
-	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_second/route.odb FINAL=$(BUILD)/eco_second_routed $(GUI_RUN) $(TIME_STAGE) \
-	  $(BUILD)/eco_second_routed/time.txt $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/eco_second_routed/finish.log 2>&1 \
-	  || { tail -20 $(BUILD)/eco_second_routed/finish.log; exit 1; }
-	$(call corner_reports,$(BUILD)/eco_second_routed/final.odb,$(BUILD)/eco_second_routed/channel_tracker,$(BUILD)/eco_second_routed/corner)
-	@cat $(BUILD)/eco_second_routed/summary.txt $(BUILD)/eco_second_routed/time.txt
-
-# third round
-# The second round of 5387e47 ended at +0.030 ns setup and -0.004 ns hold at
-# B_DIN[15] of u_bank0 at the fast corner, which its repair had put at over
-# 0.08 ns. With both corners loaded the clock latencies mix, and a third round
-# of both corners left that pin at -0.009 ns (f4caa34). The third round
-# therefore loads the fast corner alone and repairs hold only, as sign-off
-# times it.
-eco-third: $(BUILD)/eco_third/route.odb
-
-$(BUILD)/eco_third/inputs.sha256: $(BUILD)/eco_second_routed/final.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl constraints/func.sdc \
-	  $(BUILD)/eco_second_routed/final.odb $(BUILD)/eco_second_routed/channel_tracker_fast.spef,third round fast hold 0.05)
-
-$(BUILD)/eco_third/route.odb: $(BUILD)/eco_third/inputs.sha256
-	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_second_routed ECO_OUT=$(BUILD)/eco_third ECO_CORNERS=fast ECO_HOLD_MARGIN=0.05 \
-	  $(TIME_STAGE) $(BUILD)/eco_third/time.txt \
-	  $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco_third/eco.log 2>&1 || { tail -20 $(BUILD)/eco_third/eco.log; exit 1; }
-	@cat $(BUILD)/eco_third/eco_summary.txt $(BUILD)/eco_third/time.txt
-
 # fill, final database and extraction
 finish: $(BUILD)/final/final.odb
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco_third/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_third/route.odb)
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_second/route.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_second/route.odb)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
-	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_third/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
+	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_second/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
 	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -20 $(BUILD)/final/finish.log; exit 1; }
 	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner)
 	@cat $(BUILD)/final/summary.txt $(BUILD)/final/time.txt
