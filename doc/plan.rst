@@ -284,7 +284,7 @@ The four banks stand round a square engine region of 760 um at the south-west co
 
 The engine's cells are its flops and SRAMs and the logic that only they feed, or that mixes their outputs with others' on the way to an engine input. They are held in an exclusive region between the banks' halos during global placement, and released before legalization so that later buffers are placed freely. The region is sized for the 356,000 um2 that the engine takes with the placer's padding at the placer's density for the other units (about 0.66). All of the engine area lay in the region after placement at a91c190 (16,864 cells, 252,505 um2).
 
-The SRAM clock pins are driven from an early branch of the core clock tree, so that they lead the register clock by 0.8 to 0.9 ns at the slow corner. The lead gives the 5.3 ns read more room and covers the macros' input hold, since the approved list has no delay cell.
+The SRAM clock pins are driven from an early branch of the core clock tree, so that they lead the register clock. The lead gives the 5.3 ns read more room and helps the macros' input hold, since the approved list has no delay cell. The plan set it at 0.8 to 0.9 ns at the slow corner. With the square floorplan and the balanced tree the banks' lead is 0.56 to 0.60 ns, and the window is now the read path and hold slack at every SRAM pin rather than a lead figure. In the sign-off run of 5387e47 the read paths out of the SRAMs have 0.43 ns or more, setup into the macros has over 1.0 ns, and input hold is met at every pin but ``B_DIN[15]`` of ``u_bank0`` at the fast corner (-0.004 ns), which the ECO rounds repair with hold buffers.
 
 The lead follows from the 256x32 macro's Liberty tables at the slow corner (``slow_1p08V_125C``).
 
@@ -304,12 +304,12 @@ The lead follows from the 256x32 macro's Liberty tables at the slow corner (``sl
      - 7.142 - 0.21 - 5.66 = 1.27 ns
      -
 
-Without a lead, 1.27 ns must hold the wire from the macro and the setup of the capturing flop, and every address and control pin needs 0.85 ns of hold, which only a chain of buffers could give, since the approved list has no delay cell. A lead of 0.8 to 0.9 ns raises the read budget to about 2.1 ns and leaves the address pins with a hold margin of 0 to 0.1 ns from the lead alone, so that the clock-to-output of the launching flop (about 0.3 ns) covers the rest. A larger lead would take the same time from the address and write paths into the macro, whose setup is negative (-0.74 ns).
+Without a lead, 1.27 ns must hold the wire from the macro and the setup of the capturing flop, and every address and control pin needs 0.85 ns of hold, which only a chain of buffers could give, since the approved list has no delay cell. A lead of 0.8 to 0.9 ns raises the read budget to about 2.1 ns and leaves the address pins with a hold margin of 0 to 0.1 ns from the lead alone, so that the clock-to-output of the launching flop (about 0.3 ns) covers the rest. The shorter wires of the square floorplan let the read paths close with the lower lead, and the hold repair covers the input pins. A larger lead would take the same time from the address and write paths into the macro, whose setup is negative (-0.74 ns).
 
 Spare cells
 -----------
 
-A spare set stands at each point of a 12 by 9 grid over the core that falls on rows, the engine region included, which gave 73 sets and 10,993 um2 (1.2% of the cell area) at a91c190. A set holds one each of ``sg13g2_inv_2``, ``nand2_1``, ``nor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1`` and ``sdfrbpq_1``, with three ``tielo`` cells and one ``tiehi``. Every input is tied low, apart from the flop's ``RESET_B``, which is tied high, and its ``CLK``, which is on the core clock so that the tree reaches it. Cells are named ``spareN_MASTER`` and ties ``spareN_tieloK`` and ``spareN_tiehi``. The gates and ties are dont_touch, so no repair sizes or removes them. The flops are left free, since a dont_touch sink stops the tree builder. They are on no scan chain. A metal-only change disconnects a spare input from its tie and routes it.
+A spare set stands at each point of a 12 by 9 grid over the core that falls on rows, the engine region included, which gave 73 sets and 10,993 um2 (1.2% of the cell area) at a91c190 and 67 sets and 10,090 um2 on the final floorplan of 1af7b22. A set holds one each of ``sg13g2_inv_2``, ``nand2_1``, ``nor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1`` and ``sdfrbpq_1``, with three ``tielo`` cells and one ``tiehi``. Every input is tied low, apart from the flop's ``RESET_B``, which is tied high, and its ``CLK``, which is on the core clock so that the tree reaches it. Cells are named ``spareN_MASTER`` and ties ``spareN_tieloK`` and ``spareN_tiehi``. The gates and ties are dont_touch, so no repair sizes or removes them. The flops are left free, since a dont_touch sink stops the tree builder. They are on no scan chain. A metal-only change disconnects a spare input from its tie and routes it.
 
 Approved cells
 --------------

@@ -281,3 +281,47 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 
      - 
      - ``floorplan.rst``
+   * - fourth pass, from an empty build
+     - 1af7b22
+     - signoff run
+     - -0.075
+     - -0.17
+     - -0.054
+     - 0
+     - pass
+     - 64,124
+     - 988,478
+     - ``fourth_pass.rst``
+   * - fourth pass, second ECO round
+     - 5387e47
+     - signoff run
+     - 0.030
+     - 0
+     - -0.0042
+     - 0
+     - pass
+     - 64,438
+     - 990,864
+     - ``fourth_pass.rst``
+   * - third ECO round, both corners
+     - f4caa34
+     - final stage
+     - 0.013
+     - 0
+     - -0.009
+     - 
+     - 
+     - 
+     - 
+     - ``fourth_pass.rst``
+   * - third ECO round, fast corner alone
+     - e26b6a0
+     - final stage
+     - 0.029
+     - 0
+     - -0.012
+     - 
+     - 
+     - 
+     - 
+     - ``fourth_pass.rst``

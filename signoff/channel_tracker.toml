@@ -77,3 +77,20 @@ scheme = "qualified"
 from = ["u_config_sync.held_config", "u_config_sync.held_valid"]
 to = ["core_config", "u_config_sync.copy_accepted"]
 reason = "held configuration word and its valid flag, taken by the core only after the synchronized request, while the APB side holds them still"
+
+# hand-off views, written by make views from the final database
+[[rebuilt]]
+committed = "views/channel_tracker.lef"
+built = "build/views/channel_tracker.lef"
+
+[[rebuilt]]
+committed = "views/channel_tracker_slow_1p08V_125C.lib"
+built = "build/views/channel_tracker_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/channel_tracker_typ_1p20V_25C.lib"
+built = "build/views/channel_tracker_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/channel_tracker_fast_1p32V_m40C.lib"
+built = "build/views/channel_tracker_fast_1p32V_m40C.lib"
