@@ -8,7 +8,7 @@ GUI_RUN = QT_QPA_PLATFORM=offscreen
 # make targets of the project's own checks, run by the signoff target
 OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region check-views-timing check-views-lef
 
-.PHONY: cts groute route routed eco eco-routed eco-second finish gds views signoff
+.PHONY: cts groute route routed eco eco-routed eco-second eco-second-routed eco-patch finish gds views signoff
 
 # one session for each corner, which is how sign-off times the layout
 define corner_reports
@@ -109,14 +109,39 @@ $(BUILD)/eco_second/route.odb: $(BUILD)/eco_second/inputs.sha256
 	  $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco_second/eco.log 2>&1 || { tail -20 $(BUILD)/eco_second/eco.log; exit 1; }
 	@cat $(BUILD)/eco_second/eco_summary.txt $(BUILD)/eco_second/time.txt
 
+# extraction of the second round
+eco-second-routed: $(BUILD)/eco_second_routed/final.odb
+
+$(BUILD)/eco_second_routed/inputs.sha256: $(BUILD)/eco_second/route.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_second/route.odb)
+
+$(BUILD)/eco_second_routed/final.odb: $(BUILD)/eco_second_routed/inputs.sha256
+	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_second/route.odb FINAL=$(BUILD)/eco_second_routed $(GUI_RUN) $(TIME_STAGE) \
+	  $(BUILD)/eco_second_routed/time.txt $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/eco_second_routed/finish.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_second_routed/finish.log; exit 1; }
+	$(call corner_reports,$(BUILD)/eco_second_routed/final.odb,$(BUILD)/eco_second_routed/channel_tracker,$(BUILD)/eco_second_routed/corner)
+	@cat $(BUILD)/eco_second_routed/summary.txt $(BUILD)/eco_second_routed/time.txt
+
+# hold patch at the sram inputs
+eco-patch: $(BUILD)/eco_patch/route.odb
+
+$(BUILD)/eco_patch/inputs.sha256: $(BUILD)/eco_second_routed/final.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/sram_pins.tcl flow/eco_patch.tcl constraints/func.sdc \
+	  $(BUILD)/eco_second_routed/final.odb $(BUILD)/eco_second_routed/channel_tracker_fast.spef)
+
+$(BUILD)/eco_patch/route.odb: $(BUILD)/eco_patch/inputs.sha256
+	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/eco_patch/time.txt $(OPENROAD_RUN) flow/eco_patch.tcl > $(BUILD)/eco_patch/patch.log 2>&1 \
+	  || { tail -20 $(BUILD)/eco_patch/patch.log; exit 1; }
+	@cat $(BUILD)/eco_patch/patch_summary.txt $(BUILD)/eco_patch/time.txt
+
 # fill, final database and extraction
 finish: $(BUILD)/final/final.odb
 
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco_second/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_second/route.odb)
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco_patch/route.odb FORCE
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_patch/route.odb)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
-	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_second/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
+	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_patch/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
 	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -20 $(BUILD)/final/finish.log; exit 1; }
 	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner)
 	@cat $(BUILD)/final/summary.txt $(BUILD)/final/time.txt

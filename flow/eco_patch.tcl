@@ -1,0 +1,112 @@
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set out $build/eco_patch
+file mkdir $out
+
+# hold at the sram inputs
+# The ECO rounds read the hold at the SRAM data inputs up to 0.07 ns better
+# than a session of the fast corner alone on the same database, and after the
+# second round B_DIN[15] of u_bank0 missed by 4 ps. This stage times the
+# extracted result as sign-off does, with the fast corner alone and the SPEF
+# read before and after the SDC, and puts a buf_1 beside every macro input
+# whose hold slack is under 0.03 ns. Setup into the macros has over 1 ns.
+set corners fast
+set design_file $build/eco_second_routed/final.odb
+source flow/read_design.tcl
+source flow/sram_pins.tcl
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+set spef $build/eco_second_routed/channel_tracker_fast.spef
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_spef $spef
+read_sdc constraints/func.sdc
+read_spef $spef
+set_cmd_units -time ns -capacitance fF
+puts [format "before the patch: hold WNS %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# The pins are listed first, since a later path search frees the paths of an
+# earlier one.
+set short {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [$inst getITerms] {
+    if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getNet] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$inst getName]/[[$pin getMTerm] getName]
+    set paths [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1]
+    if {[llength $paths] && [get_property [lindex $paths 0] slack] < 0.03} {
+      lappend short [list $pin $name [get_property [lindex $paths 0] slack]]
+    }
+  }
+}
+
+# The buffers go in first, since the resizer stops at EST-0104 once the
+# database is changed outside it. Fill and the old wires of the patched nets
+# are removed after.
+global_route -start_incremental
+set index 0
+set patched {}
+foreach item $short {
+  lassign $item pin name slack
+  lassign [beside_pin $pin 21] x y
+  lappend patched [$pin getNet]
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [[$pin getNet] getName] -load_pins [get_pins $name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name hold_patch$index -net_name hold_patch_net$index
+  puts [format "hold patch: %s at %.3f ns behind hold_patch%d" $name $slack $index]
+  incr index
+}
+puts "hold patch: $index buffers"
+remove_fillers
+foreach net $patched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set pin [lindex [$net getITerms] 0]
+  $pin disconnect
+  $pin connect $net
+}
+
+# Only the new buffers move when they are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {![string match hold_patch* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $out/congestion.rpt
+
+set route_args [list -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1]
+detailed_route {*}$route_args
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    write_db $out/route_failed.odb
+    error "net [$net getName] left without a wire"
+  }
+}
+check_antennas -report_file $out/antennas.rpt
+
+set report [open $out/drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+puts "router violations: $violations"
+write_db $out/route.odb
+set summary [open $out/patch_summary.txt w]
+puts $summary "hold patch: $index buffers, $violations router violations"
+close $summary
+if {$violations > 0} {
+  error "patch route ended with $violations violations"
+}
