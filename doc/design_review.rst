@@ -152,7 +152,7 @@ The cases below were read from the run records, the worst paths and the layout p
      - The banks' SRAM clock lead was 0.725 to 0.763 ns at the slow corner, under the planned 0.8 ns.
      - minor
      - Repeaters on the long nets of the SRAM branch, so that the routed lead follows the tuned one. The balanced tree lowered the lead to 0.56 to 0.60 ns, and the plan now takes the slack at the SRAM pins as the window (Channel tracker specification, section "Floorplan").
-     - Sign-off run of 5387e47: read paths out of the SRAMs 0.43 ns or more, input hold met at every SRAM pin but ``B_DIN[15]`` of ``u_bank0`` at the fast corner (-0.004 ns, open). Run record "Fourth full pass".
+     - Sign-off run of dccc59a: read paths out of the SRAMs 0.43 ns or more, input hold met at every SRAM pin after the hold patch stage. Run record "Fourth full pass".
    * - C5
      - Six mutants survived every run.
      - minor

@@ -325,3 +325,14 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 
      - 
      - ``fourth_pass.rst``
+   * - fourth pass, hold patch
+     - dccc59a
+     - signoff run
+     - 0.029
+     - 0
+     - 0.028
+     - 0
+     - pass
+     - 64,440
+     - 990,878
+     - ``fourth_pass.rst``
