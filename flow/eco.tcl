@@ -10,9 +10,12 @@ file mkdir $out
 # as a synchronous input. One session takes one mode, since port delays with a
 # reference pin can't be replaced. ECO_IN names the folder of the database and
 # SPEF to start from, such as the extracted result of an earlier round, and
-# ECO_OUT the folder of the result. ECO_HOLD_MARGIN sets the hold margin.
+# ECO_OUT the folder of the result. ECO_HOLD_MARGIN sets the hold margin, and
+# ECO_SETUP_MARGIN the setup slack that setup repair and useful skew aim at and
+# that hold repair leaves (0 by default).
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/func.sdc"}]
 set start [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build/routed"}]
 set design_file $start/final.odb
@@ -286,18 +289,19 @@ if {"slow" in $corners} {
   set_max_transition 1.0 [current_design]
   repair_design
 
-  repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 
   # useful skew
   # The misses left after sizing are paths of drive-1 logic that sizing can't
-  # shorten. A flop that misses setup by up to 0.15 ns, and whose own outgoing
-  # paths have 0.3 ns to spare, takes its clock through a buf_4 beside it,
-  # which moves its capture edge about 0.1 ns later at the slow corner. Flops
-  # of one clock net share the buffer. Hold at these flops is repaired below.
+  # shorten. A flop whose setup slack is under the margin and above -0.15 ns,
+  # and whose own outgoing paths have 0.3 ns to spare, takes its clock through
+  # a buf_4 beside it, which moves its capture edge about 0.1 ns later at the
+  # slow corner. Flops of one clock net share the buffer. Hold at these flops
+  # is repaired below.
   # The endpoints are listed first, since a later path search frees the
   # paths of an earlier one.
   set misses {}
-  foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 200 -endpoint_path_count 1] {
     set iterm [sta::sta_to_db_pin [get_property $path endpoint]]
     if {$iterm ne "NULL" && $iterm ne ""} {
       lappend misses [list [$iterm getInst] [get_property $path slack]]
@@ -332,11 +336,11 @@ if {"slow" in $corners} {
   }
   puts "useful skew: $skew_buffers buffers"
   if {$skew_buffers} {
-    repair_timing -setup -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
   }
 }
 if {"fast" in $corners} {
-  repair_timing -hold -hold_margin $hold_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 }
 
 # placement of new and resized cells
