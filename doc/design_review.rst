@@ -137,7 +137,7 @@ The cases below were read from the run records, the worst paths and the layout p
      - The second bank row cuts the engine. The 235 um channel held about two thirds of the engine, and every worst path was a butterfly product of ``u_engine.units[1]`` north of ``u_bank2`` routed round the end of the macro to ``u_engine.difference_word`` in the channel.
      - serious
      - The four banks stand round a square engine region of 760 um, ``u_bank1`` and ``u_bank3`` upright, and the engine's cells are held in an exclusive region for global placement (Channel tracker specification, section "Floorplan"). No RTL change was needed.
-     - Run record "Engine floorplan": all of the engine area in its region, no overflow at global route. The run of 1af7b22 from an empty build placed at +0.009 ns, and setup is met everywhere in the sign-off run of 5387e47. ``make check-engine-region`` and its bad case.
+     - Run record "Engine floorplan": all of the engine area in its region, no overflow at global route. The runs of 1af7b22, 51d18a5 and 1883c9d from an empty build placed at +0.009 ns, and setup is met everywhere in the release run of 2b34009 (+0.061 ns). ``make check-engine-region`` and its bad case.
    * - C2
      - The worst path had 0.30 ns of clock skew against it, as large as the miss.
      - serious
@@ -151,8 +151,8 @@ The cases below were read from the run records, the worst paths and the layout p
    * - C4
      - The banks' SRAM clock lead was 0.725 to 0.763 ns at the slow corner, under the planned 0.8 ns.
      - minor
-     - Repeaters on the long nets of the SRAM branch, so that the routed lead follows the tuned one. The balanced tree lowered the lead to 0.56 to 0.60 ns, and the plan now takes the slack at the SRAM pins as the window (Channel tracker specification, section "Floorplan").
-     - Sign-off run of dccc59a: read paths out of the SRAMs 0.43 ns or more, input hold met at every SRAM pin after the hold patch stage. Run record "Fourth full pass".
+     - Repeaters on the long nets of the SRAM branch, so that the routed lead follows the tuned one. The balanced tree lowered the lead to 0.57 to 0.61 ns, and the plan now takes the slack at the SRAM pins as the window (Channel tracker specification, section "Floorplan").
+     - Release run of 2b34009: read paths out of the SRAMs 0.42 ns or more at the final stage, input hold met at every SRAM pin, by 0.010 ns at the least (``B_DIN[4]`` of ``u_bank1``, fast). Run records "Fourth full pass" and "Closing runs from an empty build".
    * - C5
      - Six mutants survived every run.
      - minor

@@ -1,7 +1,7 @@
 Fourth full pass
 ================
 
-The fourth pass builds the square floorplan (run record "Engine floorplan"), the tree without the obstruction-aware mode and with repeaters on the SRAM branch (run record "Clock tree skew and SRAM lead"), the flow's extraction made equal to sign-off's (run record "Flow and sign-off extraction") and 67 spare sets. One run was made from an empty build at 1af7b22 with ``THREADS=7``. The runs of the later commits reuse its stages up to the last one whose inputs are unchanged. Its first ECO round was run again at 5387e47, whose ``eco.tcl`` had changed, and came out byte-identical to the first run's, so the flow repeats exactly at a fixed thread count.
+The fourth pass builds the square floorplan (run record "Engine floorplan"), the tree without the obstruction-aware mode and with repeaters on the SRAM branch (run record "Clock tree skew and SRAM lead"), the flow's extraction made equal to sign-off's (run record "Flow and sign-off extraction") and 67 spare sets. One run was made from an empty build at 1af7b22 with ``THREADS=7``. The runs of the later commits reuse its stages up to the last one whose inputs are unchanged. Its first ECO round was run again at 5387e47, whose ``eco.tcl`` had changed, and came out byte-identical to the first run's, so the flow repeats exactly at a fixed thread count on one machine. On another machine the detailed route of the same inputs came out different (run record "Closing runs from an empty build").
 
 .. image:: fourth_pass.png
 
