@@ -336,3 +336,36 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 64,440
      - 990,878
      - ``fourth_pass.rst``
+   * - closing run, from an empty build
+     - 51d18a5
+     - second ECO round, extracted
+     - -0.001
+     - -0.001
+     - 0.020
+     - 0
+     - 
+     - 64,430
+     - 990,847
+     - ``closing_run.rst``
+   * - release run
+     - 2b34009 (stages of 1883c9d)
+     - signoff run, release
+     - 0.061
+     - 0
+     - 0.010
+     - 0
+     - pass
+     - 64,432
+     - 990,873
+     - ``closing_run.rst``
+   * - recorded run, from an empty build
+     - 1883c9d (sign-off at 2b34009)
+     - signoff run
+     - 0.061
+     - 0
+     - 0.010
+     - 0
+     - pass
+     - 64,432
+     - 990,873
+     - ``closing_run.rst``
