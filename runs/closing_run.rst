@@ -82,9 +82,33 @@ Figures of the release run::
 
 The own checks of the release run: four-state simulation, scan shift over 8 chains, utilization (56.6% of the core), hold buffer share (1.15%), pins and layers, the cell check, the floorplan and engine region checks (100% of the engine area in its region), the Liberty models against flat timing at the three corners (worst difference 2.1 ps, on the late clock to output at ``llr_tdata[2]``), and the LEF against the GDS (189 pins, 240 shapes): all passed.
 
+Twiddle table without its unused column (trial, not landed)
+-----------------------------------------------------------
+
+The twiddle table's generator writes a third column, -S(m), that the engine leaves unconnected. A change that drops it from the generator, the table and the engine's instance passed the bench, coverage and mutants (``signoff run --only design,bench,mutants,coverage``: 880 and 357 cycles, 28 of 30 and 19 of 20 mutants caught), and synthesis gave 49,665 logic cells against 49,702. The netlist is not the same, so its layout was built from an empty build on top of bf3409e with ``make eco-second-routed THREADS=7``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Current netlist (51d18a5, 1883c9d)
+     - Without the column
+   * - Setup WNS, TNS after placement, ns
+     - +0.009, 0
+     - -0.396, -1.249
+   * - Setup WNS, TNS after the tree, ns
+     - -0.002, -0.002
+     - -0.191, -0.899
+   * - Setup WNS after global route and repair, ns
+     - -0.555
+     - -0.931, at ``bin_tready``
+
+The route stage stopped there, at its development limit of -0.4 ns. The worst path after repair is the same ``bin_tready`` path as in the closing runs, 0.38 ns worse. The change was not landed: it would need its own closure, and its own views and sign-off, which this session had no time for.
+
 Not done
 --------
 
 - The hold patch does not check its result, and made the one pin that it patched worse (above). A patch that keeps a buffer only where the pin's slack rises, or that drives the pin with a stronger cell, is the next change.
 - Hold inside the block is met by 0.010 ns at the fast corner, less than the 0.028 ns of the run of dccc59a.
+- The twiddle table keeps its unused column (above).
 - Detailed routing repeats on one machine at a fixed thread count, not across machines (above), so a rebuild elsewhere can end with other figures, as that of 51d18a5 did.

@@ -37,7 +37,7 @@ Open:
 - The SRAM lead is below the plan's figure; the plan now takes the slack at the SRAM pins as its window.
 - Two mutant survivors (`doc/verification.rst`).
 - Hold inside the block is met by only 0.010 ns at the fast corner, and the hold patch stage does not check its result: at 1883c9d it lowered the one pin it patched from +0.021 to +0.010 ns (`runs/closing_run.rst`).
-- The twiddle table's generator still writes a third column, -S(m), which the engine leaves unconnected. Removing it was tried and not landed: it changes the synthesized netlist (49,665 logic cells against 49,702), so the layout, the views and the sign-off would all have to be made again, and no closure run of it was made.
+- The twiddle table's generator still writes a third column, -S(m), which the engine leaves unconnected. Removing it was tried and not landed: it changes the synthesized netlist (49,665 logic cells against 49,702), and its layout from an empty build placed at -0.396 ns and stood at -0.931 ns after global route and repair, against +0.009 and -0.555 ns for the current netlist, so it needs a closure of its own (`runs/closing_run.rst`).
 - The Liberty models place the block's clock 16 to 29 ps late where the chip drives the clock pins with an `sg13g2_buf_4`, since a model gives the wire to the first tree buffer only as a lumped capacitance (`doc/integration.rst`, section "Known limits and open items").
 - The detailed route repeats on one machine at a fixed thread count, but not across machines, so a rebuild on another machine can end with other figures.
 
