@@ -2,9 +2,9 @@
 """Print rtl/twiddle_table.sv, the twiddle case table of the transform engine.
 
 C(m) = floor(4096 cos(2 pi m / 64) + 0.5) and S(m) = floor(4096 sin(2 pi m / 64) + 0.5)
-for m = 0 to 31, as 14-bit two's complement constants. The table also holds -S(m),
-which the transform engine leaves unconnected, since the butterfly now flips the
-sign of its recoded sine digits for the inverse direction.
+for m = 0 to 31, as 14-bit two's complement constants. The table has no -S(m)
+column: the butterfly flips the sign of its recoded sine digits for the inverse
+direction.
 
     python3 model/twiddle_table.py > rtl/twiddle_table.sv
 """
@@ -35,8 +35,7 @@ def main():
     print("module twiddle_table (")
     print("  input  logic [4:0]        index,")
     print(f"  output logic signed [{WIDTH - 1}:0] cosine,")
-    print(f"  output logic signed [{WIDTH - 1}:0] sine,")
-    print(f"  output logic signed [{WIDTH - 1}:0] sine_negated")
+    print(f"  output logic signed [{WIDTH - 1}:0] sine")
     print(");")
     print()
     print("  always_comb begin")
@@ -45,7 +44,6 @@ def main():
         print(f"      5'd{m}: begin")
         print(f"        cosine = {constant(cosine(m))};")
         print(f"        sine = {constant(sine(m))};")
-        print(f"        sine_negated = {constant(-sine(m))};")
         print("      end")
     print("    endcase")
     print("  end")

@@ -351,15 +351,12 @@ module transform_engine #(
     logic signed [13:0] cosine;
     logic signed [13:0] sine;
 
-    // the butterfly negates its Booth digits for -S, so that column of the table is unused
-    /* verilator lint_off PINCONNECTEMPTY */
+    // the butterfly negates its Booth digits for -S, so the table holds C and S only
     twiddle_table u_twiddle (
-      .index        (operand_twiddle[unit]),
-      .cosine       (cosine),
-      .sine         (sine),
-      .sine_negated ()
+      .index  (operand_twiddle[unit]),
+      .cosine (cosine),
+      .sine   (sine)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     butterfly_unit u_butterfly (
       .clk             (engine_clock),

@@ -2,8 +2,7 @@
 module twiddle_table (
   input  logic [4:0]        index,
   output logic signed [13:0] cosine,
-  output logic signed [13:0] sine,
-  output logic signed [13:0] sine_negated
+  output logic signed [13:0] sine
 );
 
   always_comb begin
@@ -11,162 +10,130 @@ module twiddle_table (
       5'd0: begin
         cosine = 14'sd4096;
         sine = 14'sd0;
-        sine_negated = 14'sd0;
       end
       5'd1: begin
         cosine = 14'sd4076;
         sine = 14'sd401;
-        sine_negated = -14'sd401;
       end
       5'd2: begin
         cosine = 14'sd4017;
         sine = 14'sd799;
-        sine_negated = -14'sd799;
       end
       5'd3: begin
         cosine = 14'sd3920;
         sine = 14'sd1189;
-        sine_negated = -14'sd1189;
       end
       5'd4: begin
         cosine = 14'sd3784;
         sine = 14'sd1567;
-        sine_negated = -14'sd1567;
       end
       5'd5: begin
         cosine = 14'sd3612;
         sine = 14'sd1931;
-        sine_negated = -14'sd1931;
       end
       5'd6: begin
         cosine = 14'sd3406;
         sine = 14'sd2276;
-        sine_negated = -14'sd2276;
       end
       5'd7: begin
         cosine = 14'sd3166;
         sine = 14'sd2598;
-        sine_negated = -14'sd2598;
       end
       5'd8: begin
         cosine = 14'sd2896;
         sine = 14'sd2896;
-        sine_negated = -14'sd2896;
       end
       5'd9: begin
         cosine = 14'sd2598;
         sine = 14'sd3166;
-        sine_negated = -14'sd3166;
       end
       5'd10: begin
         cosine = 14'sd2276;
         sine = 14'sd3406;
-        sine_negated = -14'sd3406;
       end
       5'd11: begin
         cosine = 14'sd1931;
         sine = 14'sd3612;
-        sine_negated = -14'sd3612;
       end
       5'd12: begin
         cosine = 14'sd1567;
         sine = 14'sd3784;
-        sine_negated = -14'sd3784;
       end
       5'd13: begin
         cosine = 14'sd1189;
         sine = 14'sd3920;
-        sine_negated = -14'sd3920;
       end
       5'd14: begin
         cosine = 14'sd799;
         sine = 14'sd4017;
-        sine_negated = -14'sd4017;
       end
       5'd15: begin
         cosine = 14'sd401;
         sine = 14'sd4076;
-        sine_negated = -14'sd4076;
       end
       5'd16: begin
         cosine = 14'sd0;
         sine = 14'sd4096;
-        sine_negated = -14'sd4096;
       end
       5'd17: begin
         cosine = -14'sd401;
         sine = 14'sd4076;
-        sine_negated = -14'sd4076;
       end
       5'd18: begin
         cosine = -14'sd799;
         sine = 14'sd4017;
-        sine_negated = -14'sd4017;
       end
       5'd19: begin
         cosine = -14'sd1189;
         sine = 14'sd3920;
-        sine_negated = -14'sd3920;
       end
       5'd20: begin
         cosine = -14'sd1567;
         sine = 14'sd3784;
-        sine_negated = -14'sd3784;
       end
       5'd21: begin
         cosine = -14'sd1931;
         sine = 14'sd3612;
-        sine_negated = -14'sd3612;
       end
       5'd22: begin
         cosine = -14'sd2276;
         sine = 14'sd3406;
-        sine_negated = -14'sd3406;
       end
       5'd23: begin
         cosine = -14'sd2598;
         sine = 14'sd3166;
-        sine_negated = -14'sd3166;
       end
       5'd24: begin
         cosine = -14'sd2896;
         sine = 14'sd2896;
-        sine_negated = -14'sd2896;
       end
       5'd25: begin
         cosine = -14'sd3166;
         sine = 14'sd2598;
-        sine_negated = -14'sd2598;
       end
       5'd26: begin
         cosine = -14'sd3406;
         sine = 14'sd2276;
-        sine_negated = -14'sd2276;
       end
       5'd27: begin
         cosine = -14'sd3612;
         sine = 14'sd1931;
-        sine_negated = -14'sd1931;
       end
       5'd28: begin
         cosine = -14'sd3784;
         sine = 14'sd1567;
-        sine_negated = -14'sd1567;
       end
       5'd29: begin
         cosine = -14'sd3920;
         sine = 14'sd1189;
-        sine_negated = -14'sd1189;
       end
       5'd30: begin
         cosine = -14'sd4017;
         sine = 14'sd799;
-        sine_negated = -14'sd799;
       end
       5'd31: begin
         cosine = -14'sd4076;
         sine = 14'sd401;
-        sine_negated = -14'sd401;
       end
     endcase
   end
