@@ -370,3 +370,6 @@ The RTL is frozen at commit eac66db. A later change needs a reason from a report
    * - 3b87f20
      - The crossbar's port selects are flat vectors instead of two-dimensional packed arrays, with the same logic.
      - The four-state simulation of ``make signoff`` at bd3b558 failed, because Icarus Verilog does not accept loop variables as indices into those selects.
+   * - 4b6cb7a
+     - The twiddle table holds C(m) and S(m) only. Its third column, -S(m), has been unconnected since the butterfly flips the sign of its recoded sine digits for the inverse direction.
+     - Tidy-up before release: a generated table carries no column that the engine does not read. Synthesis gives 49,665 logic cells against 49,702, and the bench, coverage and mutant results are unchanged (``signoff run --only design,bench,mutants,coverage``).
