@@ -177,6 +177,9 @@ test-model:
 
 # Bit 4 of the gate's low partial product held at 1 changes no output, which
 # leaves its mutant alive. The same proof with bit 6 must fail.
+# The input stage's ready decision takes its queue-count tests from the count
+# before the edge (RTL freeze table of the plan); it is proven equal to
+# the decision before, and a copy with one test moved must fail the proof.
 proofs:
 	@mkdir -p build/tests
 	$(MODEL_PYTHON) tests/proofs/ls_partial_product.py
@@ -184,6 +187,12 @@ proofs:
 	  cat build/tests/proof_bit6.log; echo "the proof passed with bit 6 held at 1"; exit 1; fi
 	@grep "^FAIL: product_imag_low\[6\] stuck at 1 is not proven equal" build/tests/proof_bit6.log
 	@echo "the proof failed with bit 6 held at 1, as it must"
+	tests/proofs/bin_input_ready.sh rtl/bin_input.sv build/tests/ready
+	@sed "s/occupancy\[c\] < 7'd62 ||/occupancy[c] < 7'd61 ||/" rtl/bin_input.sv > build/tests/bin_input_bad.sv
+	@if tests/proofs/bin_input_ready.sh build/tests/bin_input_bad.sv build/tests/ready_bad > /dev/null 2>&1; then \
+	  echo "the ready proof passed on a ready decision that differs"; exit 1; fi
+	@grep -q "Found 4 unproven" build/tests/ready_bad/bin_input_ready.log
+	@echo "the ready proof failed on a ready decision that differs, as it must"
 
 function:
 	signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage --out build/ci/function

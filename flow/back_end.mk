@@ -13,7 +13,7 @@ OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region check-views
 # one session for each corner, which is how sign-off times the layout
 define corner_reports
 	@for corner in slow fast; do \
-	  CORNER=$$corner DB=$(1) $(if $(2),SPEF=$(2)_$$corner.spef) REPORT=$(3)_$$corner.txt $(OPENROAD_RUN) \
+	  CORNER=$$corner DB=$(1) $(if $(2),SPEF=$(2)_$$corner.spef) $(if $(4),PATCHED=$(4)) REPORT=$(3)_$$corner.txt $(OPENROAD_RUN) \
 	    flow/corner_report.tcl > $(3)_$$corner.log 2>&1 || { tail -20 $(3)_$$corner.log; exit 1; }; \
 	  cat $(3)_$$corner.txt; \
 	done
@@ -129,7 +129,7 @@ $(BUILD)/eco_second_routed/final.odb: $(BUILD)/eco_second_routed/inputs.sha256
 eco-patch: $(BUILD)/eco_patch/route.odb
 
 $(BUILD)/eco_patch/inputs.sha256: $(BUILD)/eco_second_routed/final.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/sram_pins.tcl flow/eco_patch.tcl constraints/func.sdc \
+	$(call stamp,flow/read_design.tcl flow/eco_patch.tcl constraints/func.sdc \
 	  $(BUILD)/eco_second_routed/final.odb $(BUILD)/eco_second_routed/channel_tracker_fast.spef)
 
 $(BUILD)/eco_patch/route.odb: $(BUILD)/eco_patch/inputs.sha256
@@ -141,12 +141,13 @@ $(BUILD)/eco_patch/route.odb: $(BUILD)/eco_patch/inputs.sha256
 finish: $(BUILD)/final/final.odb
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco_patch/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_patch/route.odb)
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_patch/route.odb \
+	  $(BUILD)/eco_patch/patched.txt)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
 	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_patch/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
 	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -20 $(BUILD)/final/finish.log; exit 1; }
-	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner)
+	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner,$(BUILD)/eco_patch/patched.txt)
 	@cat $(BUILD)/final/summary.txt $(BUILD)/final/time.txt
 
 # gds

@@ -28,3 +28,34 @@ puts $report [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $cor
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 puts $report [join [sram_report $corner] \n]
 close $report
+
+# the hold patch, timed again
+# The patch stage lists each macro input that it buffered with its hold slack
+# before the patch, timed as here. On the extraction after the patch, each
+# must be better, or the patch did not do what it is for.
+if {[info exists ::env(PATCHED)] && $corner eq "fast"} {
+  set listing [open $::env(PATCHED)]
+  set lines [split [string trim [read $listing]] \n]
+  close $listing
+  set worse 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[0-9.]+)$} $line -> name before]} {
+      error "hold patch list: unparsed line '$line'"
+    }
+    set paths [find_timing_paths -path_delay min -to [get_pins $name] -group_path_count 1]
+    if {![llength $paths]} {
+      error "hold patch: no hold path to $name"
+    }
+    set after [get_property [lindex $paths 0] slack]
+    puts [format "hold patch: %s %.3f ns before, %.3f ns after" $name $before $after]
+    if {$after <= $before} {
+      incr worse
+    }
+  }
+  if {$worse} {
+    error "hold patch: $worse patched pins no better than before"
+  }
+}

@@ -7,12 +7,20 @@ file mkdir $out
 # than a session of the fast corner alone on the same database, and after the
 # second round B_DIN[15] of u_bank0 missed by 4 ps. This stage times the
 # extracted result as sign-off does, with the fast corner alone and the SPEF
-# read before and after the SDC, and puts a buf_1 beside every macro input
-# whose hold slack is under 0.03 ns. Setup into the macros has over 1 ns.
+# read before and after the SDC, and puts a buf_1 in front of every macro
+# input whose hold slack is under 0.03 ns. Setup into the macros has over 1 ns.
+#
+# The buffer stands beside the net's driver, not beside the macro pin. The
+# macro's hold time rises as the edge at its pin gets sharper: a buf_1 beside
+# B_DIN[4] of u_bank1 at 1883c9d added 0.079 ns to the path and took its slew
+# from 0.151 to 0.036 ns, which raised the hold time from 0.283 to 0.368 ns,
+# and the pin's slack fell from +0.021 to +0.010 ns. Beside the driver, the
+# buffer drives the long wire, so the edge at the pin stays slow. The pins and
+# their slack before the patch go to patched.txt; the final stage times them
+# again on its extraction and stops if one is not better.
 set corners fast
 set design_file $build/eco_second_routed/final.odb
 source flow/read_design.tcl
-source flow/sram_pins.tcl
 
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
@@ -52,9 +60,17 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set index 0
 set patched {}
+set listing [open $out/patched.txt w]
 foreach item $short {
   lassign $item pin name slack
-  lassign [beside_pin $pin 21] x y
+  set driver [[$pin getNet] getFirstOutput]
+  if {$driver eq "NULL"} {
+    error "hold patch: $name has no cell driving it"
+  }
+  set box [[$driver getInst] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  puts $listing [format "%s %.4f" $name $slack]
   lappend patched [$pin getNet]
   insert_buffer -buffer_cell sg13g2_buf_1 -net [[$pin getNet] getName] -load_pins [get_pins $name] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -62,6 +78,7 @@ foreach item $short {
   puts [format "hold patch: %s at %.3f ns behind hold_patch%d" $name $slack $index]
   incr index
 }
+close $listing
 puts "hold patch: $index buffers"
 remove_fillers
 foreach net $patched {

@@ -165,6 +165,14 @@ module bin_input
   // bin_tready is a register, so the beat it accepts is not known yet. it stays high only while any beat of any
   // context would fit, counting a beat that may be accepted in this cycle (which can be a symbol of one bin), and
   // is otherwise raised for a beat seen waiting with bin_tready low in two cycles in a row, which cannot change.
+  // The tests of the queue count after this edge are taken from the count
+  // before it, one for each step of -1, 0 and +1, so that the ready decision
+  // waits for the step and not for the sum (the 7-bit sum was the slow path to
+  // bin_tready). Counts wrap as the sum does.
+  logic [CONTEXTS-1:0] queue_add;
+  logic [CONTEXTS-1:0] queue_take;
+  logic [CONTEXTS-1:0] queue_full_next;
+  logic [CONTEXTS-1:0] queue_low_next;
   logic [CONTEXTS-1:0] slots_empty;
   logic [CONTEXTS-1:0] slots_full;
   logic [CONTEXTS-1:0] context_clear;
@@ -173,11 +181,27 @@ module bin_input
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
+      queue_add[c] = beat_queued && beat_context == 2'(c);
+      queue_take[c] = issue_valid && issue_context == 2'(c);
+      case ({queue_add[c], queue_take[c]})
+        2'b10: begin
+          queue_full_next[c] = occupancy[c] == 7'd63;
+          queue_low_next[c] = occupancy[c] < 7'd62 || occupancy[c] == 7'd127;
+        end
+        2'b01: begin
+          queue_full_next[c] = occupancy[c] == 7'd65;
+          queue_low_next[c] = occupancy[c] != 7'd0 && occupancy[c] < 7'd64;
+        end
+        default: begin
+          queue_full_next[c] = occupancy[c] == 7'd64;
+          queue_low_next[c] = occupancy[c] < 7'd63;
+        end
+      endcase
       slots_empty[c] = !slot_valid_next[c][0] && !slot_valid_next[c][1];
       slots_full[c] = slot_valid_next[c][0] && slot_valid_next[c][1];
-      context_fits[c] = occupancy_next[c] != 7'd64 && (in_symbol_next[c] || !slots_full[c]);
+      context_fits[c] = !queue_full_next[c] && (in_symbol_next[c] || !slots_full[c]);
       if (bin_tready) begin
-        context_clear[c] = occupancy_next[c] < 7'd63 && (in_symbol_next[c] ? !slots_full[c] : slots_empty[c]);
+        context_clear[c] = queue_low_next[c] && (in_symbol_next[c] ? !slots_full[c] : slots_empty[c]);
       end else begin
         context_clear[c] = context_fits[c];
       end
