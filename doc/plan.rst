@@ -370,6 +370,9 @@ The RTL is frozen at commit eac66db. A later change needs a reason from a report
    * - 3b87f20
      - The crossbar's port selects are flat vectors instead of two-dimensional packed arrays, with the same logic.
      - The four-state simulation of ``make signoff`` at bd3b558 failed, because Icarus Verilog does not accept loop variables as indices into those selects.
-   * - 4b6cb7a
+   * - 22f9479
      - The twiddle table holds C(m) and S(m) only. Its third column, -S(m), has been unconnected since the butterfly flips the sign of its recoded sine digits for the inverse direction.
      - Tidy-up before release: a generated table carries no column that the engine does not read. Synthesis gives 49,665 logic cells against 49,702, and the bench, coverage and mutant results are unchanged (``signoff run --only design,bench,mutants,coverage``).
+   * - 0402844
+     - The input stage's ready decision takes the tests of the queue count after the edge (equal to 64, below 63) from the count before it, one test for each step of -1, 0 and +1, and selects by the step. The count register and its update are unchanged.
+     - After global route at 1883c9d the slowest path to ``bin_tready`` ran through 36 cells from ``u_bin_input.beat_context[1]`` and missed by 0.541 ns at ``slow_1p08V_125C``; the same endpoint was the last miss of the empty-build run of 51d18a5. The decision tested the sum of the count and the step, so the beat's context select, the step, the sum and the compares lay in series. ``make proofs`` proves the new input stage equal to that of 93d0932 (registers, outputs and next-state functions, by induction in Yosys), and fails on a copy with one test moved.
