@@ -228,7 +228,7 @@ A simulation without delays cannot tear the held word, so S6 shows the values th
 Mutants
 -------
 
-The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 26 and 14, in the mutant run of the bench of 46b0f4e. One further mutant of the first draw and two of the control draw were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode.
+The mutant check of sign-off (default seed, twelve runs) caught 28 of 30 mutants drawn over all modules and 19 of 20 in control logic, against bars of 26 and 14, in the mutant run of the bench of 46b0f4e, and again at 0402844 (``make function``: the same counts and the same three survivors). One further mutant of the first draw and two of the control draw were proved to change no output, and one mutant of each draw was set aside by the rule for RAM pins and scan mode.
 
 Three mutants that survived earlier runs are caught by checks of a cycle count or an order that the interface fixes (Channel tracker interface, sections "Configuration boundary", "Ordering and collisions" and "Figures at the ports").
 
@@ -271,7 +271,7 @@ Three mutants survive. Sign-off put each of them through the twelve runs, which 
 Coverage
 --------
 
-The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines (99.6%) and 464 of 468 branches (99.1%) in the mutant run of the bench of 46b0f4e. No exclusion is in force. The points below were not counted as reached.
+The coverage check of sign-off over the twelve runs reached 1,462 of 1,468 lines (99.6%) and 467 of 471 branches (99.2%) at 0402844 (``make function``), where the twiddle table has two columns and the ready decision of the input stage selects among three count tests; at 46b0f4e it reached 1,482 of 1,488 lines and 464 of 468 branches. No exclusion is in force. The points below were not counted as reached.
 
 .. list-table::
    :header-rows: 1
@@ -285,6 +285,11 @@ The coverage check of sign-off over the twelve runs reached 1,482 of 1,488 lines
      - A job is requested only after its context's last batch has been accepted, and in no run was that batch still unwritten when the job reached the engine. Whether some input can reach it has not been shown, so it is left counted.
    * - ``reliability_gate``, the 16-QAM and 64-QAM items of ``ls_factor``
      - Reached. The model shows accepted bins with every one of the 14 LS factors in ``directed`` alone, but the simulator records no count inside this function.
+
+Equivalence of the ready decision
+---------------------------------
+
+At 0402844 the input stage's ready decision takes its tests of the queue count after the edge from the count before it, one test for each step of -1, 0 and +1 (Channel tracker specification, section "RTL freeze"). ``tests/proofs/bin_input_ready.sh``, run by ``make proofs`` in continuous integration, reads the input stage of 93d0932 from the repository's history and the current one, and Yosys proves them equal (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct``; 941 points, every register, output and internal wire that the two share by name). A copy in which the +1 step tests the count against 61 instead of 62 leaves four points unproven, and ``make proofs`` fails unless it does. The proof needs the history: in a checkout without 93d0932 it stops with an error.
 
 Gate-level simulation
 ---------------------

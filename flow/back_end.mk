@@ -98,17 +98,20 @@ $(BUILD)/eco_routed/final.odb: $(BUILD)/eco_routed/inputs.sha256
 # the extracted result at -0.075 ns setup and -0.054 ns hold at the SRAM
 # inputs. The second round repairs that extraction with a hold margin of
 # 0.08 ns, which covers the swing of the first round's reroute. It also aims
-# setup at +0.03 ns: in the empty-build run of 51d18a5 it began at +0.006 ns,
+# setup at +0.06 ns. In the empty-build run of 51d18a5 it began at +0.006 ns,
 # found no setup miss, and its 50 hold buffers and the reroute of 592 nets left
-# -0.001 ns at bin_tready.
+# -0.001 ns at bin_tready. With a margin of 0.03 ns, the run of 0402844 ended
+# the round's repair at +0.023 ns on its estimates, and its 199 hold buffers and
+# the reroute of 702 nets left -0.000 ns at u_scheduler.job_slot_length[20].
+# The margin is twice that swing.
 eco-second: $(BUILD)/eco_second/route.odb
 
 $(BUILD)/eco_second/inputs.sha256: $(BUILD)/eco_routed/final.odb FORCE
 	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/eco_routed/final.odb \
-	  $(foreach corner,slow fast,$(BUILD)/eco_routed/channel_tracker_$(corner).spef),second round hold margin 0.08 setup margin 0.03)
+	  $(foreach corner,slow fast,$(BUILD)/eco_routed/channel_tracker_$(corner).spef),second round hold margin 0.08 setup margin 0.06)
 
 $(BUILD)/eco_second/route.odb: $(BUILD)/eco_second/inputs.sha256
-	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_routed ECO_OUT=$(BUILD)/eco_second ECO_HOLD_MARGIN=0.08 ECO_SETUP_MARGIN=0.03 $(TIME_STAGE) $(BUILD)/eco_second/time.txt \
+	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_routed ECO_OUT=$(BUILD)/eco_second ECO_HOLD_MARGIN=0.08 ECO_SETUP_MARGIN=0.06 $(TIME_STAGE) $(BUILD)/eco_second/time.txt \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco_second/eco.log 2>&1 || { tail -20 $(BUILD)/eco_second/eco.log; exit 1; }
 	@cat $(BUILD)/eco_second/eco_summary.txt $(BUILD)/eco_second/time.txt
 
