@@ -22,7 +22,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 PREFIX_ADDERS = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 TIMED = /usr/bin/time -f %e -o
 
-.PHONY: all library synth synth-3units floorplan pdn place place-groute check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad check-cells check-cells-bad FORCE
+.PHONY: all library synth synth-3units floorplan pdn place place-groute check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad check-cells check-cells-bad check-spef-opens-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan check-engine-region check-cells
@@ -157,6 +157,15 @@ check-cells-bad:
 	@grep "u_all is sg13g2_nand4_1, which is not approved" build/tests/check_cells_bad.log
 	@echo "check_cells failed on the removed cell, as it must"
 
+# The check for nets in pieces, on a SPEF with one whole net and one in pieces.
+check-spef-opens-bad:
+	@mkdir -p build/tests
+	@if $(MODEL_PYTHON) flow/spef_opens.py tests/cases/spef_opens/pieces.spef --fail > build/tests/spef_opens_bad.log 2>&1; then \
+	  cat build/tests/spef_opens_bad.log; echo "spef_opens passed a net in pieces"; exit 1; fi
+	@grep -x "net_pieces" build/tests/spef_opens_bad.log
+	@if grep -x "net_joined" build/tests/spef_opens_bad.log; then echo "spef_opens listed a whole net"; exit 1; fi
+	@echo "spef_opens failed on the net in pieces, as it must"
+
 # continuous integration
 # The flow part builds through placement, where a constraint that matches
 # nothing, an unconstrained endpoint or an open supply pin stops its stage,
@@ -169,7 +178,7 @@ ci-flow:
 	@mkdir -p build/ci
 	$(TIMED) build/ci/flow_seconds $(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad \
-	  check-cells check-cells-bad
+	  check-cells check-cells-bad check-spef-opens-bad
 	$(SIGNOFF) run signoff/channel_tracker.toml --early build/place/place.odb --out build/ci/early
 
 test-model:

@@ -132,7 +132,7 @@ $(BUILD)/eco_second_routed/final.odb: $(BUILD)/eco_second_routed/inputs.sha256
 eco-patch: $(BUILD)/eco_patch/route.odb
 
 $(BUILD)/eco_patch/inputs.sha256: $(BUILD)/eco_second_routed/final.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/eco_patch.tcl constraints/func.sdc \
+	$(call stamp,flow/read_design.tcl flow/eco_patch.tcl flow/spef_opens.py constraints/func.sdc \
 	  $(BUILD)/eco_second_routed/final.odb $(BUILD)/eco_second_routed/channel_tracker_fast.spef)
 
 $(BUILD)/eco_patch/route.odb: $(BUILD)/eco_patch/inputs.sha256
@@ -144,12 +144,13 @@ $(BUILD)/eco_patch/route.odb: $(BUILD)/eco_patch/inputs.sha256
 finish: $(BUILD)/final/final.odb
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco_patch/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_patch/route.odb \
-	  $(BUILD)/eco_patch/patched.txt)
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/spef_opens.py constraints/func.sdc \
+	  $(BUILD)/eco_patch/route.odb $(BUILD)/eco_patch/patched.txt)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256
 	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_patch/route.odb FINAL=$(BUILD)/final $(GUI_RUN) $(TIME_STAGE) $(BUILD)/final/time.txt \
 	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/final/finish.log 2>&1 || { tail -20 $(BUILD)/final/finish.log; exit 1; }
+	$(PYTHON) flow/spef_opens.py $(BUILD)/final/channel_tracker_slow.spef --fail
 	$(call corner_reports,$(BUILD)/final/final.odb,$(BUILD)/final/channel_tracker,$(BUILD)/final/corner,$(BUILD)/eco_patch/patched.txt)
 	@cat $(BUILD)/final/summary.txt $(BUILD)/final/time.txt
 

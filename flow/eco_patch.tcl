@@ -80,6 +80,24 @@ foreach item $short {
 }
 close $listing
 puts "hold patch: $index buffers"
+
+# nets in pieces
+# The detailed router can leave a net whose wire OpenRCX extracts in pieces,
+# which sign-off's parasitics check fails (the tie net of eight antenna diodes
+# at u_bank1 at 0402844). Such nets are routed again here with the patched
+# ones.
+set pieces [exec python3 flow/spef_opens.py $spef 2>@ stderr]
+foreach name [split [string trim $pieces] \n] {
+  if {$name eq ""} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "nets in pieces: $name is not in the database"
+  }
+  lappend patched $net
+  puts "nets in pieces: $name routed again"
+}
 remove_fillers
 foreach net $patched {
   if {[$net getWire] ne "NULL"} {
