@@ -162,8 +162,8 @@ check-spef-opens-bad:
 	@mkdir -p build/tests
 	@if $(MODEL_PYTHON) flow/spef_opens.py tests/cases/spef_opens/pieces.spef --fail > build/tests/spef_opens_bad.log 2>&1; then \
 	  cat build/tests/spef_opens_bad.log; echo "spef_opens passed a net in pieces"; exit 1; fi
-	@grep -x "net_pieces" build/tests/spef_opens_bad.log
-	@if grep -x "net_joined" build/tests/spef_opens_bad.log; then echo "spef_opens listed a whole net"; exit 1; fi
+	@grep -x "net_pieces u_diode/A" build/tests/spef_opens_bad.log
+	@if grep "^net_joined" build/tests/spef_opens_bad.log; then echo "spef_opens listed a whole net"; exit 1; fi
 	@echo "spef_opens failed on the net in pieces, as it must"
 
 # continuous integration

@@ -83,17 +83,35 @@ puts "hold patch: $index buffers"
 
 # nets in pieces
 # The detailed router can leave a net whose wire OpenRCX extracts in pieces,
-# which sign-off's parasitics check fails (the tie net of eight antenna diodes
-# at u_bank1 at 0402844). Such nets are routed again here with the patched
-# ones.
+# which sign-off's parasitics check fails. At 0402844 the tie net of eight
+# antenna diodes at u_bank1 had the diode sram_antenna501 on a path of its own
+# that starts on the rest of the wire, where OpenRCX did not join it, and
+# routing the net again gave the same wire. The route stage puts
+# a diode beside every SRAM input; on a net that has other such diodes, one
+# that hangs apart protects nothing more, so it is removed and the net routed
+# again. A piece that holds any other pin stops the stage.
 set pieces [exec python3 flow/spef_opens.py $spef 2>@ stderr]
-foreach name [split [string trim $pieces] \n] {
-  if {$name eq ""} {
+set removed_diodes 0
+foreach line [split [string trim $pieces] \n] {
+  if {$line eq ""} {
     continue
   }
+  set apart [lassign $line name]
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "nets in pieces: $name is not in the database"
+  }
+  set diodes [lsearch -all -inline -glob [lmap it [$net getITerms] {[$it getInst] getName}] sram_antenna*]
+  foreach pin $apart {
+    set inst_name [lindex [split $pin /] 0]
+    if {![string match sram_antenna* $inst_name] || [llength $diodes] < 2} {
+      error "nets in pieces: $pin of $name lies apart from its driver"
+    }
+    set inst [$block findInst $inst_name]
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    incr removed_diodes
+    puts "nets in pieces: $name, diode $inst_name removed"
   }
   lappend patched $net
   puts "nets in pieces: $name routed again"
@@ -140,7 +158,7 @@ close $report
 puts "router violations: $violations"
 write_db $out/route.odb
 set summary [open $out/patch_summary.txt w]
-puts $summary "hold patch: $index buffers, $violations router violations"
+puts $summary "hold patch: $index buffers, $removed_diodes diodes removed from nets in pieces, $violations router violations"
 close $summary
 if {$violations > 0} {
   error "patch route ended with $violations violations"

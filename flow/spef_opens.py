@@ -7,8 +7,9 @@ not join (at 0402844, the tie net shared_sg13g2_tielo_net115: one antenna
 diode hung on a resistor to a node that met no other resistor). Sign-off's
 parasitics check fails such a net. Each net with two or more pins is checked:
 its pins (the *CONN section) must lie in one piece of the graph of its *RES
-section. The names of the nets in pieces are printed, one a line; with
---fail, the script exits 1 if there is one. A SPEF without any *D_NET, or a
+section. The names of the nets in pieces are printed, one a line, each
+followed by the pins that lie apart from its driver's piece (instance/pin);
+with --fail, the script exits 1 if there is one. A SPEF without any *D_NET, or a
 line of a net's sections that does not parse, is an error.
 
     python3 flow/spef_opens.py build/final/channel_tracker_slow.spef --fail
@@ -24,6 +25,13 @@ def find(parent, node):
         parent[node] = parent[parent[node]]
         node = parent[node]
     return node
+
+
+def pin_name(names, pin):
+    if ":" not in pin:
+        return names.get(pin, pin)
+    inst, port = pin.rsplit(":", 1)
+    return f"{names.get(inst, inst)}/{port}"
 
 
 def opens(path):
@@ -57,9 +65,14 @@ def opens(path):
                 continue
             if line == "*END":
                 if len(pins) >= 2:
-                    roots = {find(parent, pin) for pin in pins}
+                    roots = {find(parent, pin) for pin, _ in pins}
                     if len(roots) > 1:
-                        broken.append(names.get(net, net))
+                        # a port that drives the net is an input ('I'), a
+                        # cell output an 'O'
+                        drivers = [pin for pin, direction in pins if direction == "O"] or [pins[0][0]]
+                        root = find(parent, drivers[0])
+                        apart = [pin_name(names, pin) for pin, _ in pins if find(parent, pin) != root]
+                        broken.append((names.get(net, net), apart))
                 net = None
                 section = None
                 continue
@@ -67,7 +80,7 @@ def opens(path):
             if section == "*CONN":
                 if fields[0] not in ("*I", "*P") or len(fields) < 3:
                     raise SystemExit(f"{path}:{number}: unparsed *CONN line: {line}")
-                pins.append(fields[1])
+                pins.append((fields[1], fields[2]))
             elif section == "*RES":
                 if len(fields) != 4:
                     raise SystemExit(f"{path}:{number}: unparsed *RES line: {line}")
@@ -91,8 +104,8 @@ def main():
     parser.add_argument("--fail", action="store_true", help="exit 1 if a net is in pieces")
     args = parser.parse_args()
     nets, broken = opens(args.spef)
-    for name in broken:
-        print(name)
+    for name, apart in broken:
+        print(" ".join([name] + apart))
     print(f"{args.spef}: {nets} nets, {len(broken)} in pieces", file=sys.stderr)
     if args.fail and broken:
         sys.exit(1)
