@@ -152,7 +152,7 @@ The cases below were read from the run records, the worst paths and the layout p
      - The banks' SRAM clock lead was 0.725 to 0.763 ns at the slow corner, under the planned 0.8 ns.
      - minor
      - Repeaters on the long nets of the SRAM branch, so that the routed lead follows the tuned one. The balanced tree lowered the lead to 0.57 to 0.61 ns, and the plan now takes the slack at the SRAM pins as the window (Channel tracker specification, section "Floorplan").
-     - Release run of 2b34009: read paths out of the SRAMs 0.42 ns or more at the final stage, input hold met at every SRAM pin, by 0.010 ns at the least (``B_DIN[4]`` of ``u_bank1``, fast). Run records "Fourth full pass" and "Closing runs from an empty build".
+     - Release run of 2b34009: read paths out of the SRAMs 0.42 ns or more at the final stage, input hold met at every SRAM pin, by 0.010 ns at the least (``B_DIN[4]`` of ``u_bank1``, fast). Recorded run of 9f348c4: banks' lead 0.63 to 0.66 ns, read paths 0.595 ns or more, input hold 0.051 ns at the least (``B_DIN[28]`` of ``u_estimate``, fast). Run records "Fourth full pass", "Closing runs from an empty build" and "Release closure from an empty build".
    * - C5
      - Six mutants survived every run.
      - minor

@@ -284,7 +284,7 @@ The four banks stand round a square engine region of 760 um at the south-west co
 
 The engine's cells are its flops and SRAMs and the logic that only they feed, or that mixes their outputs with others' on the way to an engine input. They are held in an exclusive region between the banks' halos during global placement, and released before legalization so that later buffers are placed freely. The region is sized for the 356,000 um2 that the engine takes with the placer's padding at the placer's density for the other units (about 0.66). All of the engine area lay in the region after placement at a91c190 (16,864 cells, 252,505 um2).
 
-The SRAM clock pins are driven from an early branch of the core clock tree, so that they lead the register clock. The lead gives the 5.3 ns read more room and helps the macros' input hold, since the approved list has no delay cell. The plan set it at 0.8 to 0.9 ns at the slow corner. With the square floorplan and the balanced tree the banks' lead is 0.57 to 0.61 ns, and the window is now the read path and hold slack at every SRAM pin rather than a lead figure. In the release run of 2b34009 the read paths out of the SRAMs have 0.42 ns or more, setup into the macros has over 1.0 ns, and input hold is met at every pin, where the ECO rounds and the hold patch stage put hold buffers.
+The SRAM clock pins are driven from an early branch of the core clock tree, so that they lead the register clock. The lead gives the 5.3 ns read more room and helps the macros' input hold, since the approved list has no delay cell. The plan set it at 0.8 to 0.9 ns at the slow corner. With the square floorplan and the balanced tree the banks' lead is 0.57 to 0.61 ns, and the window is now the read path and hold slack at every SRAM pin rather than a lead figure. In the release run of 2b34009 the read paths out of the SRAMs have 0.42 ns or more, setup into the macros has over 1.0 ns, and input hold is met at every pin, where the ECO rounds and the hold patch stage put hold buffers. In the recorded run of 9f348c4 the banks' lead is 0.63 to 0.66 ns, the read paths have 0.595 ns or more and input hold 0.051 ns or more.
 
 The lead follows from the 256x32 macro's Liberty tables at the slow corner (``slow_1p08V_125C``).
 

@@ -112,3 +112,5 @@ Not done
 - Hold inside the block is met by 0.010 ns at the fast corner, less than the 0.028 ns of the run of dccc59a.
 - The twiddle table keeps its unused column (above).
 - Detailed routing repeats on one machine at a fixed thread count, not across machines (above), so a rebuild elsewhere can end with other figures, as that of 51d18a5 did.
+
+The twiddle table, the hold patch and the slow path to ``bin_tready`` were taken up later, in the run record "Release closure from an empty build".

@@ -369,3 +369,47 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 64,432
      - 990,873
      - ``closing_run.rst``
+   * - release closure, from an empty build
+     - 0402844
+     - second ECO round, extracted
+     - -0.000
+     - -0.000
+     - 0.051
+     - 0
+     - 
+     - 64,343
+     - 992,617
+     - ``release_run.rst``
+   * - release closure, second round at 0.06 ns
+     - e1f8d29 (stages of 0402844 before it)
+     - final stage
+     - 0.010
+     - 0
+     - 0.051
+     - 0
+     - 
+     - 64,344
+     - 992,635
+     - ``release_run.rst``
+   * - recorded run, from an empty build
+     - 9f348c4 (stages of 0402844, e1f8d29 and 7769c12)
+     - signoff run
+     - 0.010
+     - 0
+     - 0.051
+     - 0
+     - pass
+     - 64,343
+     - 992,629
+     - ``release_run.rst``
+   * - release run
+     - e89c61b (stages of 0402844, e1f8d29 and 7769c12)
+     - signoff run, release
+     - 0.010
+     - 0
+     - 0.051
+     - 0
+     - pass
+     - 64,343
+     - 992,629
+     - ``release_run.rst``
