@@ -1,7 +1,7 @@
 Release closure from an empty build
 ===================================
 
-Release 1.0 needs the twiddle table without its unused column, and the trial of that change alone placed at -0.396 ns and stood at -0.931 ns after global route at ``bin_tready`` (run record "Closing runs from an empty build", section "Twiddle table without its unused column"). Three changes went into this closure:
+Release 1.0 needs the twiddle table without its unused column, and the trial of that change alone placed at -0.396 ns and stood at -0.931 ns after global route at ``bin_tready`` (run record "Closing runs from an empty build", section "Twiddle table without its unused column"). These changes went into this closure:
 
 - 22f9479: the twiddle table holds C(m) and S(m) only.
 - 0402844: the input stage's ready decision takes its queue-count tests from the count before the edge, so that ``bin_tready`` waits for the step of the count and not for its 7-bit sum. The change is proven equal to the decision before (``make proofs``; Verification, section "Equivalence of the ready decision"). The same commit puts the hold patch buffer beside the net's driver instead of beside the macro pin, and has the final stage time every patched pin again.
