@@ -84,7 +84,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 make ci THREADS=8
 ```
 
-This runs the model tests, the proof script of `tests/proofs`, `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
+This runs the model tests, the two proofs of `tests/proofs` (the gate's partial product and the input stage's ready decision, each with a case that must fail), `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, the bad case of the check for nets in pieces, and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
 
 ## Build
 
@@ -93,7 +93,7 @@ This runs the model tests, the proof script of `tests/proofs`, `signoff run sign
 | `make synth` | netlist on the approved library, `build/synth/` |
 | `make place` | floorplan, power grid and placed database with scan chains, `build/place/` |
 | `make place-groute` | global route of the placed database, with its congestion by area of the floorplan, to judge a floorplan |
-| `make cts`, `make route`, `make routed`, `make eco`, `make eco-routed`, `make eco-second`, `make eco-second-routed`, `make eco-patch`, `make finish`, `make gds` | clock tree, detailed route, its extraction, the two ECO rounds with the extraction after each, the hold patch at the SRAM inputs, the final database with its SPEF, and GDS, each in `build/` under its stage's name |
+| `make cts`, `make route`, `make routed`, `make eco`, `make eco-routed`, `make eco-second`, `make eco-second-routed`, `make eco-patch`, `make finish`, `make gds` | clock tree, detailed route, its extraction, the two ECO rounds with the extraction after each, the patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), the final database with its SPEF and its check for nets in pieces, and GDS, each in `build/` under its stage's name |
 | `make views` | GDS, abstract LEF, netlists, mode SDCs, and a Liberty model and SPEF for each corner, `build/views/`; the LEF and Liberty models are committed in `views/` and compared by sign-off's `rebuilt` check |
 | `make integration-tables VIEW_RUN=<commit>` | the generated tables of `doc/integration.rst` |
 | `make signoff` | every stage to GDS, the full sign-off run in `build/signoff/` and the own checks on the final database; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
