@@ -122,15 +122,34 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_limit} {
   error "setup WNS at global route is below $setup_limit ns, so detailed routing is not started"
 }
 
+# Each step of the detailed route leaves its database and SHA-256 in
+# route/steps, so that two builds can be compared step by step.
+file mkdir $build/route/steps
+proc save_step {name} {
+  global build
+  set file $build/route/steps/$name.odb
+  write_db $file
+  set sum [lindex [exec sha256sum $file] 0]
+  set list [open $build/route/steps/sha256.txt a]
+  puts $list "$sum  $name.odb"
+  close $list
+  puts "route step $name: SHA-256 $sum"
+}
+file delete $build/route/steps/sha256.txt
+save_step groute
+
 # detailed route
 set route_args [list -output_drc $build/route/drc.rpt -output_maze $build/route/maze.log \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
+save_step detailed_route
 
 # Each round of antenna repair reroutes the changed nets.
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas sg13g2_antennanp -iterations 1
+  save_step antenna_repair_$round
   detailed_route {*}$route_args
+  save_step antenna_route_$round
 }
 check_antennas -report_file $build/route/antennas.rpt
 
