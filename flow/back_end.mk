@@ -13,8 +13,8 @@ OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region check-views
 # one session for each corner, which is how sign-off times the layout
 define corner_reports
 	@for corner in slow fast; do \
-	  CORNER=$$corner DB=$(1) $(if $(2),SPEF=$(2)_$$corner.spef) $(if $(4),PATCHED=$(4)) REPORT=$(3)_$$corner.txt $(OPENROAD_RUN) \
-	    flow/corner_report.tcl > $(3)_$$corner.log 2>&1 || { tail -20 $(3)_$$corner.log; exit 1; }; \
+	  CORNER=$$corner DB=$(1) $(if $(2),SPEF=$(2)_$$corner.spef) $(if $(4),PATCHED=$(4)) REPORT=$(3)_$$corner.txt SLACKS=$(3)_$${corner}_slacks.txt $(OPENROAD_RUN) \
+	    flow/corner_report.tcl flow/endpoint_slacks.tcl > $(3)_$$corner.log 2>&1 || { tail -20 $(3)_$$corner.log; exit 1; }; \
 	  cat $(3)_$$corner.txt; \
 	done
 endef
@@ -23,7 +23,7 @@ endef
 cts: $(BUILD)/cts/cts.odb
 
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/place.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/repair.tcl flow/cts.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/place/place.odb $(APPROVED_VIEWS))
+	$(call stamp,flow/read_design.tcl flow/repair.tcl flow/cts.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/corner_report.tcl flow/endpoint_slacks.tcl constraints/func.sdc $(BUILD)/place/place.odb $(APPROVED_VIEWS))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	BUILD=$(BUILD) $(TIME_STAGE) $(BUILD)/cts/time.txt $(OPENROAD_RUN) flow/cts.tcl > $(BUILD)/cts/cts.log 2>&1 \
@@ -58,7 +58,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha256
 routed: $(BUILD)/routed/final.odb
 
 $(BUILD)/routed/inputs.sha256: $(BUILD)/route/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/route/route.odb)
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/endpoint_slacks.tcl constraints/func.sdc $(BUILD)/route/route.odb)
 
 $(BUILD)/routed/final.odb: $(BUILD)/routed/inputs.sha256
 	BUILD=$(BUILD) ROUTED=$(BUILD)/route/route.odb FINAL=$(BUILD)/routed $(GUI_RUN) $(TIME_STAGE) $(BUILD)/routed/time.txt \
@@ -72,7 +72,7 @@ $(BUILD)/routed/final.odb: $(BUILD)/routed/inputs.sha256
 eco: $(BUILD)/eco/route.odb
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/routed/final.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/routed/final.odb \
+	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl flow/endpoint_slacks.tcl constraints/func.sdc $(BUILD)/routed/final.odb \
 	  $(foreach corner,slow fast,$(BUILD)/routed/channel_tracker_$(corner).spef))
 
 $(BUILD)/eco/route.odb: $(BUILD)/eco/inputs.sha256
@@ -84,12 +84,15 @@ $(BUILD)/eco/route.odb: $(BUILD)/eco/inputs.sha256
 eco-routed: $(BUILD)/eco_routed/final.odb
 
 $(BUILD)/eco_routed/inputs.sha256: $(BUILD)/eco/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco/route.odb)
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/endpoint_slacks.tcl constraints/func.sdc $(BUILD)/eco/route.odb)
 
 $(BUILD)/eco_routed/final.odb: $(BUILD)/eco_routed/inputs.sha256
 	BUILD=$(BUILD) ROUTED=$(BUILD)/eco/route.odb FINAL=$(BUILD)/eco_routed $(GUI_RUN) $(TIME_STAGE) $(BUILD)/eco_routed/time.txt \
 	  $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/eco_routed/finish.log 2>&1 || { tail -20 $(BUILD)/eco_routed/finish.log; exit 1; }
 	$(call corner_reports,$(BUILD)/eco_routed/final.odb,$(BUILD)/eco_routed/channel_tracker,$(BUILD)/eco_routed/corner)
+	$(PYTHON) flow/reroute_cost.py $(BUILD)/eco/estimate_slacks.txt $(foreach corner,slow fast,$(BUILD)/eco_routed/corner_$(corner)_slacks.txt) \
+	  > $(BUILD)/eco_routed/reroute_cost.txt
+	@cat $(BUILD)/eco_routed/reroute_cost.txt
 	@cat $(BUILD)/eco_routed/summary.txt $(BUILD)/eco_routed/time.txt
 
 # second round
@@ -107,7 +110,7 @@ $(BUILD)/eco_routed/final.odb: $(BUILD)/eco_routed/inputs.sha256
 eco-second: $(BUILD)/eco_second/route.odb
 
 $(BUILD)/eco_second/inputs.sha256: $(BUILD)/eco_routed/final.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl constraints/func.sdc $(BUILD)/eco_routed/final.odb \
+	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl flow/endpoint_slacks.tcl constraints/func.sdc $(BUILD)/eco_routed/final.odb \
 	  $(foreach corner,slow fast,$(BUILD)/eco_routed/channel_tracker_$(corner).spef),second round hold margin 0.08 setup margin 0.06)
 
 $(BUILD)/eco_second/route.odb: $(BUILD)/eco_second/inputs.sha256
@@ -119,13 +122,16 @@ $(BUILD)/eco_second/route.odb: $(BUILD)/eco_second/inputs.sha256
 eco-second-routed: $(BUILD)/eco_second_routed/final.odb
 
 $(BUILD)/eco_second_routed/inputs.sha256: $(BUILD)/eco_second/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl constraints/func.sdc $(BUILD)/eco_second/route.odb)
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/endpoint_slacks.tcl constraints/func.sdc $(BUILD)/eco_second/route.odb)
 
 $(BUILD)/eco_second_routed/final.odb: $(BUILD)/eco_second_routed/inputs.sha256
 	BUILD=$(BUILD) ROUTED=$(BUILD)/eco_second/route.odb FINAL=$(BUILD)/eco_second_routed $(GUI_RUN) $(TIME_STAGE) \
 	  $(BUILD)/eco_second_routed/time.txt $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/eco_second_routed/finish.log 2>&1 \
 	  || { tail -20 $(BUILD)/eco_second_routed/finish.log; exit 1; }
 	$(call corner_reports,$(BUILD)/eco_second_routed/final.odb,$(BUILD)/eco_second_routed/channel_tracker,$(BUILD)/eco_second_routed/corner)
+	$(PYTHON) flow/reroute_cost.py $(BUILD)/eco_second/estimate_slacks.txt $(foreach corner,slow fast,$(BUILD)/eco_second_routed/corner_$(corner)_slacks.txt) \
+	  > $(BUILD)/eco_second_routed/reroute_cost.txt
+	@cat $(BUILD)/eco_second_routed/reroute_cost.txt
 	@cat $(BUILD)/eco_second_routed/summary.txt $(BUILD)/eco_second_routed/time.txt
 
 # hold patch at the sram inputs
@@ -144,7 +150,7 @@ $(BUILD)/eco_patch/route.odb: $(BUILD)/eco_patch/inputs.sha256
 finish: $(BUILD)/final/final.odb
 
 $(BUILD)/final/inputs.sha256: $(BUILD)/eco_patch/route.odb FORCE
-	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/spef_opens.py constraints/func.sdc \
+	$(call stamp,flow/read_design.tcl flow/finish.tcl flow/corner_report.tcl flow/endpoint_slacks.tcl flow/spef_opens.py constraints/func.sdc \
 	  $(BUILD)/eco_patch/route.odb $(BUILD)/eco_patch/patched.txt)
 
 $(BUILD)/final/final.odb: $(BUILD)/final/inputs.sha256

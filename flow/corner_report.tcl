@@ -29,6 +29,13 @@ puts $report [format "%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $cor
 puts $report [join [sram_report $corner] \n]
 close $report
 
+# worst endpoints, to set against the estimates of the ECO round before
+if {[info exists ::env(SLACKS)]} {
+  source flow/endpoint_slacks.tcl
+  file delete $::env(SLACKS)
+  write_endpoint_slacks $::env(SLACKS) [expr {$corner eq "fast" ? "hold" : "setup"}] $corner 300
+}
+
 # the hold patch, timed again
 # The patch stage lists each macro input that it buffered with its hold slack
 # before the patch, timed as here. On the extraction after the patch, each

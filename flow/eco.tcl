@@ -365,6 +365,20 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $changed] new or resized cells"
 
+# slacks as the repair leaves them
+# The estimates of the changed nets and the earlier extraction of the others,
+# to set against the extraction after the reroute (flow/reroute_cost.py).
+source flow/endpoint_slacks.tcl
+file delete $out/estimate_slacks.txt
+if {"slow" in $corners} {
+  write_endpoint_slacks $out/estimate_slacks.txt setup slow 300
+}
+if {"fast" in $corners} {
+  write_endpoint_slacks $out/estimate_slacks.txt hold fast 300
+}
+set after_repair [slack_line]
+puts "after the repair, before the reroute: $after_repair"
+
 # wires of the touched nets
 # Reconnecting a pin marks the net for incremental global routing, which the
 # lead tuning ran ahead of.
@@ -488,6 +502,7 @@ puts "router violations: $violations"
 write_db $out/route.odb
 set summary [open $out/eco_summary.txt w]
 puts $summary "before the eco: $before"
+puts $summary "after the repair, before the reroute: $after_repair"
 puts $summary "eco: [llength $changed] new or resized cells, wires of $touched nets rerouted, $violations router violations"
 close $summary
 if {$violations > 0} {

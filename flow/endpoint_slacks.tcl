@@ -1,0 +1,45 @@
+# Worst endpoints of one check at one corner, one line each:
+#   check corner endpoint slack startpoint launch_clock capture_clock
+# with the clock arrivals at the launching and capturing registers' clock
+# pins in ns, or "-" where the start or end is no register. Two such lists of
+# the same database before and after a reroute show how much of each slack
+# change came from the clock and how much from the data path
+# (flow/reroute_cost.py). Needs sram_clock.tcl for clock_arrival.
+proc register_clock_pin {pin} {
+  set name [get_full_name $pin]
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return ""
+  }
+  set db_inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$db_inst eq "NULL" || [$db_inst findITerm CLK] eq "NULL"} {
+    return ""
+  }
+  return [$db_inst getName]/CLK
+}
+
+proc write_endpoint_slacks {file check corner count} {
+  set delay [dict get {setup max hold min} $check]
+  # A path end is stale once the next search runs, so each is read at once.
+  set rows {}
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count $count -endpoint_path_count 1 \
+                  -sort_by_slack] {
+    set end [get_property $path endpoint]
+    set start [get_property $path startpoint]
+    lappend rows [list [get_full_name $end] [get_property $path slack] [get_full_name $start] \
+      [register_clock_pin $start] [register_clock_pin $end]]
+  }
+  if {![llength $rows]} {
+    error "endpoint slacks: no $check path at $corner"
+  }
+  set out [open $file a]
+  foreach row $rows {
+    lassign $row end slack start launch_pin capture_pin
+    set arrivals {}
+    foreach pin [list $launch_pin $capture_pin] {
+      lappend arrivals [expr {$pin eq "" ? "-" : [format %.4f [clock_arrival $pin $corner]]}]
+    }
+    puts $out [format "%s %s %s %.4f %s %s %s" $check $corner $end $slack $start {*}$arrivals]
+  }
+  close $out
+}
