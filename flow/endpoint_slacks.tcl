@@ -37,7 +37,11 @@ proc write_endpoint_slacks {file check corner count} {
     lassign $row end slack start launch_pin capture_pin
     set arrivals {}
     foreach pin [list $launch_pin $capture_pin] {
-      lappend arrivals [expr {$pin eq "" ? "-" : [format %.4f [clock_arrival $pin $corner]]}]
+      # clock_arrival knows the clock clk only; a register of pclk gets "-"
+      if {$pin eq "" || [catch {format %.4f [clock_arrival $pin $corner]} arrival]} {
+        set arrival -
+      }
+      lappend arrivals $arrival
     }
     puts $out [format "%s %s %s %.4f %s %s %s" $check $corner $end $slack $start {*}$arrivals]
   }
