@@ -6,7 +6,8 @@
 # change came from the clock and how much from the data path
 # (flow/reroute_cost.py). Needs sram_clock.tcl for clock_arrival.
 proc register_clock_pin {pin} {
-  set name [get_full_name $pin]
+  # the database's names carry no escapes before brackets
+  set name [string map {\\ {}} [get_full_name $pin]]
   set slash [string last / $name]
   if {$slash < 0} {
     return ""
