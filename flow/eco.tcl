@@ -289,6 +289,72 @@ if {"slow" in $corners} {
   set_max_transition 1.0 [current_design]
   repair_design
 
+  # drive-1 gates on near-critical paths
+  # The approved list has no drive-2 NAND, NOR or AOI gate, so sizing can't
+  # help a gate of drive 1 with a long wire. In release 1.0 the worst path ran
+  # through a nand2_1 that drove 43 fF, two buf_4 loads of which one lay 116 um
+  # away: 0.36 ns of delay and 0.41 ns of slew, unchanged by both rounds. On a
+  # path within 0.15 ns of the margin, a gate of drive 1 whose output slew is
+  # over 0.3 ns keeps the loads of the path on its net, and its other loads go
+  # behind a buf_4 beside it, where their own setup slack is over 0.3 ns.
+  # The points of each path are read before the next search.
+  set critical [dict create]
+  foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_margin + 0.15}] \
+                  -group_path_count 300 -endpoint_path_count 1] {
+    set pins [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]
+    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+      dict lappend critical [lindex $pins $i] [lindex $pins [expr {$i + 1}]]
+    }
+  }
+  set isolated 0
+  dict for {driver_name next_pins} $critical {
+    set driver_pin [get_pins -quiet $driver_name]
+    if {![llength $driver_pin] || [get_property $driver_pin direction] ne "output"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $driver_pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_.*_1$} [[$inst getMaster] getName]] || [[$inst getMaster] getName] eq "sg13g2_buf_1"} {
+      continue
+    }
+    set slew [get_property $driver_pin slew_max]
+    if {$slew <= 0.3} {
+      continue
+    }
+    set net [$iterm getNet]
+    set keep [lmap name $next_pins {string map {\\ {}} $name}]
+    set moved {}
+    set blocked 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm || ![$load isInputSignal]} {
+        continue
+      }
+      set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+      if {$load_name in $keep} {
+        continue
+      }
+      set load_pin [get_pins $load_name]
+      if {[get_property $load_pin slack_max] < 0.3} {
+        set blocked 1
+      }
+      lappend moved $load_pin
+    }
+    if {![llength $moved] || $blocked} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins $moved \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name drive1_split$isolated -net_name drive1_split_net$isolated
+    puts [format "drive-1 gate: %s (%s, %.3f ns) keeps %d loads of the path, %d loads behind drive1_split%d" \
+      [$inst getName] [[$inst getMaster] getName] $slew [llength $keep] [llength $moved] $isolated]
+    incr isolated
+  }
+  puts "drive-1 gates: $isolated nets split"
+
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 
   # useful skew
