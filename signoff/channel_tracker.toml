@@ -79,18 +79,11 @@ to = ["core_config", "u_config_sync.copy_accepted"]
 reason = "held configuration word and its valid flag, taken by the core only after the synchronized request, while the APB side holds them still"
 
 # hand-off views, written by make views from the final database
+# The Liberty models are not compared: their timing comes from the detailed
+# route, which repeated on one machine but not on another (run record
+# "Repeatability of the build"), so they are delivered like the GDS, from the
+# build of the release run, with their SHA-256 in the release notes. The
+# abstract carries no timing and stays committed.
 [[rebuilt]]
 committed = "views/channel_tracker.lef"
 built = "build/views/channel_tracker.lef"
-
-[[rebuilt]]
-committed = "views/channel_tracker_slow_1p08V_125C.lib"
-built = "build/views/channel_tracker_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-committed = "views/channel_tracker_typ_1p20V_25C.lib"
-built = "build/views/channel_tracker_typ_1p20V_25C.lib"
-
-[[rebuilt]]
-committed = "views/channel_tracker_fast_1p32V_m40C.lib"
-built = "build/views/channel_tracker_fast_1p32V_m40C.lib"
