@@ -14,7 +14,7 @@ OWN_CHECKS ?= checks check-cells check-floorplan check-engine-region check-views
 define corner_reports
 	@for corner in slow fast; do \
 	  CORNER=$$corner DB=$(1) $(if $(2),SPEF=$(2)_$$corner.spef) $(if $(4),PATCHED=$(4)) REPORT=$(3)_$$corner.txt SLACKS=$(3)_$${corner}_slacks.txt $(OPENROAD_RUN) \
-	    flow/corner_report.tcl flow/endpoint_slacks.tcl > $(3)_$$corner.log 2>&1 || { tail -20 $(3)_$$corner.log; exit 1; }; \
+	    flow/corner_report.tcl > $(3)_$$corner.log 2>&1 || { tail -20 $(3)_$$corner.log; exit 1; }; \
 	  cat $(3)_$$corner.txt; \
 	done
 endef

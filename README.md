@@ -44,7 +44,7 @@ The RTL is frozen at commit eac66db. Later RTL changes need a reason from a repo
 
 ## Release 1.0
 
-Release 1.0 is commit e89c61b, tagged `v1.0`. Its release run, `make signoff THREADS=7 SIGNOFF_ARGS=--release`, ended SIGNOFF PASS with the release bars, 31 checks passed (frozen, levels and faults not applicable; record compared with `runs/signoff.csv` and passed), and the own checks passed; its DRC ran the 590 main rules (703 s), since a release of over 10,000 cells leaves the kit's extra rules out, which the recorded run ran. The build of that run was begun empty at 0402844; the second ECO round and every later stage were rebuilt at e1f8d29 and the patch stage and every later stage at 7769c12, whose inputs to the earlier stages are the same; e89c61b adds only the views and `runs/signoff.csv`, which no stage reads. The recorded run was made on the other build, whose final database is byte-identical. An earlier candidate, 2b34009, passed a release run with the twiddle table's unused column still in; it is not the release.
+Release 1.0 is commit e89c61b. Its release run, `make signoff THREADS=7 SIGNOFF_ARGS=--release`, ended SIGNOFF PASS with the release bars, 31 checks passed (frozen, levels and faults not applicable; record compared with `runs/signoff.csv` and passed), and the own checks passed; its DRC ran the 590 main rules (703 s), since a release of over 10,000 cells leaves the kit's extra rules out, which the recorded run ran. The build of that run was begun empty at 0402844; the second ECO round and every later stage were rebuilt at e1f8d29 and the patch stage and every later stage at 7769c12, whose inputs to the earlier stages are the same; e89c61b adds only the views and `runs/signoff.csv`, which no stage reads. The recorded run was made on the other build, whose final database is byte-identical. An earlier candidate, 2b34009, passed a release run with the twiddle table's unused column still in; it is not the release.
 
 | Figure | Value |
 | --- | --- |
@@ -55,7 +55,7 @@ Release 1.0 is commit e89c61b, tagged `v1.0`. Its release run, `make signoff THR
 | Power at `typ_1p20V_25C`, workload | 102.05 mW; static IR drop 0.13% (VSS), 0.12% (VDD) |
 | DRC, LVS | 0 violations, clean |
 
-The committed views are `views/channel_tracker.lef` and the Liberty models `views/channel_tracker_<corner>.lib`. The GDS, netlists, SPEF and mode SDCs are not committed; `make views` writes them into `build/views/`. SHA-256 of the files of the release run (the GDS and SPEF carry the date they were written, so a rebuild gives other sums for them):
+At that commit the committed views were `views/channel_tracker.lef` and the Liberty models `views/channel_tracker_<corner>.lib`. The GDS, netlists, SPEF and mode SDCs are not committed; `make views` writes them into `build/views/`. SHA-256 of the files of the release run (the GDS and SPEF carry the date they were written, so a rebuild gives other sums for them):
 
 | File | SHA-256 |
 | --- | --- |
@@ -72,7 +72,9 @@ The committed views are `views/channel_tracker.lef` and the Liberty models `view
 | `channel_tracker_slow_1p08V_125C.lib` | `c445cfa65eba82f75d829ddee1630fec5883b42b39a2be1c282fb8456707ecca` |
 | `channel_tracker_typ_1p20V_25C.lib` | `21f3a231467b2999e5571bcde857d786320ecdcf2711bc9badfd592ac26c4d86` |
 
-Open at release: the items listed under "Status" above.
+Open at release: the items listed under "Status" at that commit.
+
+Found after the release: a clean rebuild of 3364fe2, which has the same stage inputs, on another machine of the same kind repeated every figure up to the global route and parted in the detailed route (routed -0.365 ns against -0.283 ns). Its sign-off ended SIGNOFF FAIL on `rebuilt` alone, since its Liberty models differed from the committed ones in 159 to 177 entries; every other check passed, with setup +0.0098 ns and hold +0.031 ns. On this machine a build from an empty build/ gives release 1.0's final database byte for byte (`runs/repeatability.rst`). Release 1.0 is therefore signed off on the machine that built it only; release 1.0.1 no longer compares the Liberty models with committed copies.
 
 ## Tools
 
@@ -94,7 +96,7 @@ This runs the model tests, the two proofs of `tests/proofs` (the gate's partial 
 | `make place` | floorplan, power grid and placed database with scan chains, `build/place/` |
 | `make place-groute` | global route of the placed database, with its congestion by area of the floorplan, to judge a floorplan |
 | `make cts`, `make route`, `make routed`, `make eco`, `make eco-routed`, `make eco-second`, `make eco-second-routed`, `make eco-patch`, `make finish`, `make gds` | clock tree, detailed route, its extraction, the two ECO rounds with the extraction after each, the patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), the final database with its SPEF and its check for nets in pieces, and GDS, each in `build/` under its stage's name |
-| `make views` | GDS, abstract LEF, netlists, mode SDCs, and a Liberty model and SPEF for each corner, `build/views/`; the LEF and Liberty models are committed in `views/` and compared by sign-off's `rebuilt` check |
+| `make views` | GDS, abstract LEF, netlists, mode SDCs, and a Liberty model and SPEF for each corner, `build/views/`; the LEF is committed in `views/` and compared by sign-off's `rebuilt` check, the Liberty models are delivered with their SHA-256 (see the release notes) |
 | `make integration-tables VIEW_RUN=<commit>` | the generated tables of `doc/integration.rst` |
 | `make signoff` | every stage to GDS, the full sign-off run in `build/signoff/` and the own checks on the final database; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 
