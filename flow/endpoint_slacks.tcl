@@ -6,17 +6,17 @@
 # change came from the clock and how much from the data path
 # (flow/reroute_cost.py). Needs sram_clock.tcl for clock_arrival.
 proc register_clock_pin {pin} {
-  # the database's names carry no escapes before brackets
-  set name [string map {\\ {}} [get_full_name $pin]]
-  set slash [string last / $name]
-  if {$slash < 0} {
+  # the database's names escape brackets, so the instance is found through
+  # the pin and not by name
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
     return ""
   }
-  set db_inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
-  if {$db_inst eq "NULL" || [$db_inst findITerm CLK] eq "NULL"} {
+  set inst [$iterm getInst]
+  if {[$inst findITerm CLK] eq "NULL"} {
     return ""
   }
-  return [$db_inst getName]/CLK
+  return [$inst getName]/CLK
 }
 
 proc write_endpoint_slacks {file check corner count} {
