@@ -22,7 +22,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
 PREFIX_ADDERS = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 TIMED = /usr/bin/time -f %e -o
 
-.PHONY: all library synth synth-3units floorplan pdn place place-groute check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad check-cells check-cells-bad check-spef-opens-bad FORCE
+.PHONY: all library synth synth-3units floorplan pdn place place-groute check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad check-cells check-cells-bad check-spef-opens-bad check-reroute-cost-bad FORCE
 .DELETE_ON_ERROR:
 
 all: place check-floorplan check-engine-region check-cells
@@ -166,6 +166,15 @@ check-spef-opens-bad:
 	@if grep "^net_joined" build/tests/spef_opens_bad.log; then echo "spef_opens listed a whole net"; exit 1; fi
 	@echo "spef_opens failed on the net in pieces, as it must"
 
+# The reroute report, on an endpoint list with a line of five fields.
+check-reroute-cost-bad:
+	@mkdir -p build/tests
+	@if $(MODEL_PYTHON) flow/reroute_cost.py tests/cases/reroute_cost/estimates.txt tests/cases/reroute_cost/short_line.txt \
+	    > build/tests/reroute_cost_bad.log 2>&1; then \
+	  cat build/tests/reroute_cost_bad.log; echo "reroute_cost passed a short line"; exit 1; fi
+	@grep "short_line.txt:2: unparsed line" build/tests/reroute_cost_bad.log
+	@echo "reroute_cost failed on the short line, as it must"
+
 # continuous integration
 # The flow part builds through placement, where a constraint that matches
 # nothing, an unconstrained endpoint or an open supply pin stops its stage,
@@ -178,7 +187,7 @@ ci-flow:
 	@mkdir -p build/ci
 	$(TIMED) build/ci/flow_seconds $(MAKE) --no-print-directory place
 	$(MAKE) --no-print-directory check-sdc-bad check-floorplan check-floorplan-bad check-engine-region check-engine-region-bad \
-	  check-cells check-cells-bad check-spef-opens-bad
+	  check-cells check-cells-bad check-spef-opens-bad check-reroute-cost-bad
 	$(SIGNOFF) run signoff/channel_tracker.toml --early build/place/place.odb --out build/ci/early
 
 test-model:
