@@ -107,14 +107,24 @@ $(BUILD)/eco_routed/final.odb: $(BUILD)/eco_routed/inputs.sha256
 # the round's repair at +0.023 ns on its estimates, and its 199 hold buffers and
 # the reroute of 702 nets left -0.000 ns at u_scheduler.job_slot_length[20].
 # The margin is twice that swing.
+# The round's own reroute costs slack too. In the release 1.0 flow (the
+# empty-build run of f3cca58, its reroute_cost.txt) the round's repair ended
+# at +0.062 ns setup and +0.080 ns hold on its estimates, and the extraction
+# after its reroute read +0.010 ns and +0.051 ns: every endpoint of the
+# u_scheduler.job_slot group lost 0.080 ns in its data path, on nets whose
+# swapped or resized pins the repair had estimated from placement; clock
+# arrivals did not move. A rebuild elsewhere ended at +0.031 ns hold. Setup
+# repair therefore aims at 0.06 + 0.08 = 0.14 ns, hold repair still leaves
+# 0.06 ns of setup, and the hold margin is 0.10 ns, so that both keep about
+# 0.05 ns after the reroute.
 eco-second: $(BUILD)/eco_second/route.odb
 
 $(BUILD)/eco_second/inputs.sha256: $(BUILD)/eco_routed/final.odb FORCE
 	$(call stamp,flow/read_design.tcl flow/sram_clock.tcl flow/sram_pins.tcl flow/eco.tcl flow/endpoint_slacks.tcl constraints/func.sdc $(BUILD)/eco_routed/final.odb \
-	  $(foreach corner,slow fast,$(BUILD)/eco_routed/channel_tracker_$(corner).spef),second round hold margin 0.08 setup margin 0.06)
+	  $(foreach corner,slow fast,$(BUILD)/eco_routed/channel_tracker_$(corner).spef),second round hold margin 0.10 setup margin 0.14 hold setup margin 0.06)
 
 $(BUILD)/eco_second/route.odb: $(BUILD)/eco_second/inputs.sha256
-	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_routed ECO_OUT=$(BUILD)/eco_second ECO_HOLD_MARGIN=0.08 ECO_SETUP_MARGIN=0.06 $(TIME_STAGE) $(BUILD)/eco_second/time.txt \
+	BUILD=$(BUILD) ECO_IN=$(BUILD)/eco_routed ECO_OUT=$(BUILD)/eco_second ECO_HOLD_MARGIN=0.10 ECO_SETUP_MARGIN=0.14 ECO_HOLD_SETUP_MARGIN=0.06 $(TIME_STAGE) $(BUILD)/eco_second/time.txt \
 	  $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/eco_second/eco.log 2>&1 || { tail -20 $(BUILD)/eco_second/eco.log; exit 1; }
 	@cat $(BUILD)/eco_second/eco_summary.txt $(BUILD)/eco_second/time.txt
 

@@ -11,11 +11,13 @@ file mkdir $out
 # reference pin can't be replaced. ECO_IN names the folder of the database and
 # SPEF to start from, such as the extracted result of an earlier round, and
 # ECO_OUT the folder of the result. ECO_HOLD_MARGIN sets the hold margin, and
-# ECO_SETUP_MARGIN the setup slack that setup repair and useful skew aim at and
-# that hold repair leaves (0 by default).
+# ECO_SETUP_MARGIN the setup slack that setup repair and useful skew aim at (0
+# by default), and ECO_HOLD_SETUP_MARGIN the setup slack that hold repair
+# leaves (ECO_SETUP_MARGIN by default).
 set corners [expr {[info exists ::env(ECO_CORNERS)] ? $::env(ECO_CORNERS) : {slow fast}}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.03}]
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+set hold_setup_margin [expr {[info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : $setup_margin}]
 set sdc [expr {[info exists ::env(ECO_SDC)] ? $::env(ECO_SDC) : "constraints/func.sdc"}]
 set start [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build/routed"}]
 set design_file $start/final.odb
@@ -406,7 +408,7 @@ if {"slow" in $corners} {
   }
 }
 if {"fast" in $corners} {
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $hold_setup_margin -verbose
 }
 
 # placement of new and resized cells
