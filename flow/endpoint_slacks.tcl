@@ -33,13 +33,15 @@ proc write_endpoint_slacks {file check corner count} {
   if {![llength $rows]} {
     error "endpoint slacks: no $check path at $corner"
   }
+  # one full search, then every arrival is read from it
+  sta::find_timing_cmd 1
   set out [open $file a]
   foreach row $rows {
     lassign $row end slack start launch_pin capture_pin
     set arrivals {}
     foreach pin [list $launch_pin $capture_pin] {
       # clock_arrival knows the clock clk only; a register of pclk gets "-"
-      if {$pin eq "" || [catch {format %.4f [clock_arrival $pin $corner]} arrival]} {
+      if {$pin eq "" || [catch {format %.4f [clock_arrival $pin $corner 0]} arrival]} {
         set arrival -
       }
       lappend arrivals $arrival

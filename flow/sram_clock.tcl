@@ -20,8 +20,13 @@ proc sram_clock_pins {} {
 }
 
 # midway between the early and the late rising arrival, in ns
-proc clock_arrival {pin_name corner} {
-  sta::find_timing_cmd 1
+proc clock_arrival {pin_name corner {update 1}} {
+  # update 0 leaves the arrivals as the last full search left them: a caller
+  # that reads many pins of an unchanged design searches once, since a full
+  # search for each pin took 0.8 s at this size
+  if {$update} {
+    sta::find_timing_cmd 1
+  }
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set times {}
   foreach side {min max} {

@@ -86,7 +86,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 make ci THREADS=8
 ```
 
-This runs the model tests, the two proofs of `tests/proofs` (the gate's partial product and the input stage's ready decision, each with a case that must fail), `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, the bad case of the check for nets in pieces, and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
+This runs the model tests, the two proofs of `tests/proofs` (the gate's partial product and the input stage's ready decision, each with a case that must fail), `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, the bad cases of the check for nets in pieces and of the reroute-cost report (an endpoint list with a short line), and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
 
 ## Build
 
