@@ -18,7 +18,11 @@ KIT_VIEWS = $(foreach corner,$(CORNERS),$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg
 LIBRARY = build/approved/library.tcl
 APPROVED_VIEWS = $(LIBRARY) build/approved/sg13g2_approved.lef \
                  $(foreach corner,$(CORNERS),build/approved/sg13g2_approved_$(corner).lib)
-OPENROAD_RUN = $(OPENROAD) -no_init -exit -threads $(THREADS)
+# Each OpenROAD and Yosys step runs from a fixed path with a fixed
+# environment, so that its result does not follow the checkout's path or the
+# machine's variables (flow/tool_env.sh).
+TOOL_ENV = flow/tool_env.sh
+OPENROAD_RUN = $(TOOL_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
 PREFIX_ADDERS = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 TIMED = /usr/bin/time -f %e -o
 
@@ -50,7 +54,7 @@ build/synth/inputs.sha256: $(LIBRARY) FORCE
 
 build/synth/channel_tracker.v: build/synth/inputs.sha256
 	BUTTERFLY_UNITS=2 OUT_DIR=build/synth RTL_FILES="$(RTL_FILES)" \
-	  $(TIMED) build/synth/seconds $(YOSYS) -c flow/synth.tcl > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
+	  $(TIMED) build/synth/seconds $(TOOL_ENV) $(YOSYS) -c flow/synth.tcl > build/synth/synth.log 2>&1 || { tail -20 build/synth/synth.log; exit 1; }
 	@grep -A1 "cells$$" build/synth/stat_without_buffers.txt | head -1
 	@grep "Chip area" build/synth/stat_without_buffers.txt
 
@@ -61,7 +65,7 @@ build/synth_3units/inputs.sha256: $(LIBRARY) FORCE
 
 build/synth_3units/channel_tracker.v: build/synth_3units/inputs.sha256
 	BUTTERFLY_UNITS=3 OUT_DIR=build/synth_3units RTL_FILES="$(RTL_FILES)" \
-	  $(YOSYS) -c flow/synth.tcl > build/synth_3units/synth.log 2>&1 || { tail -20 build/synth_3units/synth.log; exit 1; }
+	  $(TOOL_ENV) $(YOSYS) -c flow/synth.tcl > build/synth_3units/synth.log 2>&1 || { tail -20 build/synth_3units/synth.log; exit 1; }
 	@grep -A1 "cells$$" build/synth_3units/stat_without_buffers.txt | head -1
 	@grep "Chip area" build/synth_3units/stat_without_buffers.txt
 

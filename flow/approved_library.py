@@ -139,13 +139,15 @@ def main():
     print(f"{len(APPROVED)} cells approved, {len(removed)} removed")
 
     # corner table for the flow
+    # The block's own views are named relative to the tree, so that no path of
+    # the checkout reaches the tools (flow/tool_env.sh says why).
     lines = [f"set tech_lef {PLATFORM / 'lef/sg13g2_tech.lef'}",
-             f"set cell_lef {args.out.resolve() / 'sg13g2_approved.lef'}",
+             f"set cell_lef {args.out / 'sg13g2_approved.lef'}",
              "set macro_lefs [list " + " ".join(str(SRAM / f"lef/{macro}.lef") for macro in MACROS) + "]",
              "set dont_use [list " + " ".join(removed) + "]",
              "set approved [list " + " ".join(APPROVED) + "]"]
     for corner, sram_corner in CORNERS.items():
-        libs = [str(args.out.resolve() / f"sg13g2_approved_{corner}.lib")]
+        libs = [str(args.out / f"sg13g2_approved_{corner}.lib")]
         for macro in MACROS:
             path = SRAM / f"lib/{macro}_{sram_corner}.lib"
             if not path.exists():

@@ -100,7 +100,7 @@ This runs the model tests, the two proofs of `tests/proofs` (the gate's partial 
 | `make integration-tables VIEW_RUN=<commit>` | the generated tables of `doc/integration.rst` |
 | `make signoff` | every stage to GDS, the full sign-off run in `build/signoff/` and the own checks on the final database; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
 
-A stage reruns only when the content of its inputs changes. `build/` may be a link to a scratch folder.
+A stage reruns only when the content of its inputs changes. `build/` must be a folder of the tree, not a link (a scratch folder bind-mounted on it serves), since every OpenROAD and Yosys step runs through `flow/tool_env.sh` from a fixed path with a fixed environment, so that its result does not follow the checkout or the machine.
 
 ## Runs
 
