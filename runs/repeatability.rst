@@ -108,6 +108,63 @@ What each shows:
 
 The flow sets no time or memory limit. Of the router's source, only its flow control between iterations was read (OpenROAD's detailed route, the flow state machine), which decides on violation counts and arguments, not on time; the rest was not read.
 
+The cause: the tools' memory layout
+-----------------------------------
+
+A later pair of builds from an empty build, side by side at 98e5b9b, was set up to differ in what a checkout on another machine differs in: build X in ``/var/cache/channel_tracker/X/tree`` with the login environment and all 15 processors, build Y in ``/var/cache/channel_tracker/release_1_0_1_second_build_Y/tree`` under ``env -i`` with six variables and ``taskset -c 0-7``. Their netlists, floorplans, power grids and global placements were byte-identical, but their placed databases were not: two flip-flops, ``u_engine.result_word[93]`` and ``u_llr_output.queue[2][3]``, were mirrored in one and not in the other, and every later stage differs from there. Two more placements from the same power-grid database, with 7 threads each, took the two differences apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Path of the tree
+     - Environment, processors
+     - ``place.odb``, SHA-256
+   * - X
+     - ``/var/cache/channel_tracker/X/tree``
+     - login, 15
+     - 6efa106bc06f9905
+   * - E
+     - ``/var/cache/channel_tracker/E/tree``
+     - as Y's, 15
+     - 6efa106bc06f9905
+   * - E2
+     - ``/var/cache/channel_tracker/release_1_0_1_second_build_E/tree``
+     - login, 15
+     - c7d1293097795d65
+   * - Y
+     - ``/var/cache/channel_tracker/release_1_0_1_second_build_Y/tree``
+     - ``env -i``, six variables, 8
+     - dcadec86ce08f383
+
+E2 differs from X in the path alone, and gives the placement of builds A and B above, which ran at yet another path in another session; E differs from X in the environment alone and gives X's; Y differs from E2 in the environment and the processors. The result thus follows the path of the checkout and, at some paths, the environment, and in no simple way, which points at the layout of the tool's memory rather than at any setting. The mirroring step of OpenROAD's detailed placement (``optimize_mirroring``) shows how: in the public source of OpenROAD (``src/dpl``, the OptimizeMirroring class, read for this record; the source of the installed 26Q2 build was not at hand) it collects the nets from an ``std::unordered_map`` keyed by their addresses and sorts them by half-perimeter with an unstable sort, so nets of equal length keep an order that follows where they lie in memory, and the mirroring of each cell depends on the cells before it. Where a tool holds the checkout's path or the environment in memory, they move its later allocations, and with them such orders. The same kind of order inside the detailed router would explain the session dependence above (P0 against build A) and the rebuild that parted on the other machine, whose checkout lay at another path; the router's source was not read for it.
+
+The flow was changed at f4f43a4: each OpenROAD and Yosys step runs through ``flow/tool_env.sh``, which bind-mounts the tree at ``/tmp/channel_tracker_flow`` in a mount namespace of its own, starts the tool there, and gives it only a fixed ``PATH``, ``HOME`` and ``LANG``, the kit's locations and the flow's own variables; the approved library names its views relative to the tree. Two placements with the wrapper, from the same power-grid database, in ``/var/cache/channel_tracker/T/tree`` with the login environment and all processors and in ``/var/cache/channel_tracker/a_much_longer_directory_name_T2/tree`` under ``env -i`` with an extra variable and ``taskset -c 0-7``, gave the same placed database (dcadec86ce08f383). The two builds of release 1.0.1 test the whole flow so (run record "Release 1.0.1: two builds from an empty build"); their placements are byte-identical with each other (6efa106bc06f9905) but not with T's. Two more placements with the wrapper at f4f43a4 took that apart: G, by ``make place`` in a third tree, gave dcadec86ce08f383 as T did, and G2, the same tree's step started by hand as T's was, gave it too. ``make signoff`` exports ``ROUTE_SETUP_LIMIT`` to every step it builds, and the wrapper passes it on as one of the flow's variables, so the steps of ``make signoff`` see one variable more than those of ``make place`` or ``make views``. G again, by ``ROUTE_SETUP_LIMIT=-1000 make place``, gave 6efa106bc06f9905, the placement of the two builds: that one variable gives another placement. Builds therefore compare only when made by the same make command, as the two builds of release 1.0.1 are.
+
+A probe script that runs the place stage's steps from its global-placement database up to the mirroring step gave, in one tree with one environment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Threads, processors
+     - Cells before the mirroring step
+     - Orientations after it
+   * - 3 with address randomization, 3 without (``setarch -R``), side by side
+     - 1, any
+     - all equal
+     - all equal (c33aa39e)
+   * - 3 side by side
+     - 7, any
+     - equal to the above
+     - all equal (f1261a91)
+   * - 1 under ``taskset -c 0``, 1 under ``taskset -c 1-2``
+     - 7 on one and on two processors
+     - equal to the above
+     - equal to the 7-thread runs (f1261a91)
+
+So address randomization and processor load do not move the result; the thread count and everything the tool holds before the step do, which the flow pins (``THREADS``, the wrapper).
+
 Outcome
 -------
 
