@@ -168,6 +168,8 @@ So address randomization and processor load do not move the result; the thread c
 Outcome
 -------
 
-None of the causes tested parts two routes on this machine, and no other machine was at hand to set against it, so the cause of the rebuild's parting is not known. The flow was not changed on a guess: a detailed route in a session of its own would remove the session dependence, but it gives another route on every machine and was not shown to be the cause. Following the plan for this case, the Liberty models left sign-off's ``rebuilt`` comparison and the repository: they are written by ``make views`` from the build that is released and delivered with their SHA-256 in the release notes, like the GDS. The abstract, which carries no timing, stays committed and compared. Each build signs off on its own; release 1.0.1 gives the figures of two builds.
+The builds part where OpenROAD orders objects by their addresses, and the layout of its memory follows the checkout's path, the environment and the thread count. The experiments of the first sections, which changed none of those, could not show it; the builds at other paths did. Since f4f43a4 every OpenROAD and Yosys step runs from a fixed path with a fixed environment (``flow/tool_env.sh``), and the thread count is ``THREADS``. The two builds of release 1.0.1, at two paths, with two environments and two processor sets, gave byte-identical databases at every stage but the global route's bytes, and the same figures (run record "Release 1.0.1: two builds from an empty build"). Their route and ECO rounds equal the figures of the rebuild that parted on the other machine.
+
+What is not shown: a build on a machine of another kind, or with another kernel, C library or OpenROAD build, which can move the layout again; none was at hand. Builds also compare only under the same make command, since ``make signoff`` passes ``ROUTE_SETUP_LIMIT`` to every step (above). The Liberty models therefore stay out of sign-off's ``rebuilt`` comparison and out of the repository: ``make views`` writes them from the build that is released, and the release notes give their SHA-256, like the GDS's. The abstract stays committed and compared; its antenna gate areas follow the build's netlist, and it was committed again from the builds of release 1.0.1 (3da23cb). Each build signs off on its own.
 
 The step databases of a route stage stay in ``build/route/steps/`` with ``sha256.txt``, so that a rebuild elsewhere can be set against these sums step by step.
