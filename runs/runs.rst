@@ -413,3 +413,58 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 64,343
      - 992,629
      - ``release_run.rst``
+   * - release 1.0.1 builds F and F2, with the drive-1 rule
+     - f4f43a4
+     - second ECO round, extracted
+     - -0.137
+     - -0.146
+     - 0.046
+     - 0
+     - 
+     - 64,539
+     - 994,707
+     - ``release_1_0_1.rst``
+   * - release 1.0.1 builds F and F2
+     - cd73d53 (stages before the ECO rounds of f4f43a4)
+     - final stage
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - 
+     - 64,472
+     - 993,792
+     - ``release_1_0_1.rst``
+   * - recorded run, build F
+     - 3da23cb (stages of f4f43a4 and cd73d53)
+     - signoff run
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_0_1.rst``
+   * - release run, build F
+     - a75ec9b (stages of f4f43a4 and cd73d53)
+     - signoff run, release
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_0_1.rst``
+   * - run of build F2
+     - a75ec9b (stages of f4f43a4 and cd73d53)
+     - signoff run
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_0_1.rst``

@@ -2,45 +2,88 @@
 
 `channel_tracker` is the decision-feedback OFDM channel tracker of a V2X modem. It keeps the channel estimate of four contexts (two antennas on two 10 MHz channels), demaps every occupied bin against its context's estimate into max-log LLRs for BPSK to 64-QAM, and closes the decision-feedback loop within each 8 us symbol: reliable decisions form a least-squares estimate, a radix-2 transform engine with two butterfly units truncates it in the delay domain, and the update unit smooths it into the stored estimate. The block is one flat level on IHP SG13G2 at 140 MHz, built from a yield-approved subset of the standard cells and seven two-port SRAMs.
 
-![Routed layout](runs/release_run.png)
+![Routed layout](runs/release_1_0_1.png)
 
 The specification is in `doc/plan.rst` (units, arithmetic, memories, cycle budget, clocks, floorplan) and `doc/interface.rst` (ports, registers, ordering and resets). `doc/design_review.rst` keeps the review table and `doc/verification.rst` the test plan.
 
 ## Status
 
-The block is signed off, and release 1.0 is commit e89c61b (see "Release 1.0" below). `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
+The block is signed off, and release 1.0.1 is commit a75ec9b (see "Release 1.0.1" below); release 1.0, commit e89c61b, is kept below with what was found after it. `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
 
-Two builds were begun empty at 0402844 side by side and took the second ECO round on at e1f8d29 and the patch stage on at 7769c12; their final databases are byte-identical (`runs/release_run.rst`). The recorded run (`make signoff SIGNOFF_ARGS=--record` at 9f348c4, `runs/signoff.csv`) ended SIGNOFF PASS with 30 checks passed and the own checks passing, and it also ran the kit's extra DRC rules, which a release run leaves out above 10,000 cells, with no violation. The release run on the other build is in "Release 1.0".
+Two builds were begun empty at f4f43a4 side by side, at two paths of the checkout, with two environments and two processor sets, and took the ECO rounds on again at cd73d53; their databases are byte-identical at every stage after the global route, the final one included (`runs/release_1_0_1.rst`). The recorded run (`make signoff SIGNOFF_ARGS=--record` at 3da23cb on build F, `runs/signoff.csv`) ended SIGNOFF PASS with 30 checks passed and the own checks passing, and it also ran the kit's extra DRC rules, which a release run leaves out above 10,000 cells, with no violation. The release run and the other build's run are in "Release 1.0.1".
+
+What a rebuild on another machine gives: release 1.0 did not repeat on another machine. The cause found here is that OpenROAD orders some objects by their addresses, so that its results follow the checkout's path and the environment (`runs/repeatability.rst`). Since f4f43a4 every OpenROAD and Yosys step runs from a fixed path with a fixed environment, and builds at different paths, environments and processor sets give the same databases on this machine. A machine of the same kind with the same kit and tools should give the same; that was not tried, since none was at hand, and another kernel, C library or OpenROAD build can part them again. Sign-off does not rest on it: the Liberty models are not compared with committed copies but delivered with their SHA-256, the abstract that is compared carries no timing, and each build signs off on its own.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Sustained symbol time, four contexts | at most 1,120 cycles | 880 cycles | signoff `goals`, recorded run, commit 9f348c4 |
-| Update latency, one context | at most 420 cycles | 357 cycles | signoff `goals`, recorded run, commit 9f348c4 |
-| Die area | at most 2,946,000 um2, 1.4:1 | 2,945,760 um2 (2,024.16 x 1,455.30 um) | signoff `goals`, recorded run, commit 9f348c4 |
-| Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.068 ns | placement stage, build begun empty at 0402844 (`runs/release_run.rst`) |
-| Setup and hold at every corner and mode, routed | no miss | setup +0.010 ns (slow), hold +0.051 ns (fast) | signoff `slack`, recorded run, commit 9f348c4 |
-| Engine area in its region | the whole engine between the four banks | 100% | `make check-engine-region`, recorded run, commit 9f348c4 (`runs/floorplan.rst`) |
-| SRAM clock lead at `slow_1p08V_125C` | planned 0.8 to 0.9 ns, clock slew under 0.15 ns | banks 0.63 to 0.66 ns, slew 0.095 ns; read paths met by 0.595 ns or more | final stage, commit 7769c12 |
-| Cells | at most 62,000 | 49,593 logic cells after synthesis, buffers and ties aside, as signoff `size` counts them; the final database holds 64,343 standard cells without fill | signoff `size`, recorded run, and final stage, commit 9f348c4 |
-| DRC and LVS | clean | clean (862 rules with the kit's extra ones) | signoff `drc` and `lvs`, recorded run, commit 9f348c4 |
-| Power at `typ_1p20V_25C` | | 102.05 mW | signoff `power`, recorded run, commit 9f348c4 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | signoff `mutants`, recorded run, commit 9f348c4 |
-| Coverage | at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage`, recorded run, commit 9f348c4 |
+| Sustained symbol time, four contexts | at most 1,120 cycles | 880 cycles | signoff `goals`, recorded run, commit 3da23cb |
+| Update latency, one context | at most 420 cycles | 357 cycles | signoff `goals`, recorded run, commit 3da23cb |
+| Die area | at most 2,946,000 um2, 1.4:1 | 2,945,760 um2 (2,024.16 x 1,455.30 um) | signoff `goals`, recorded run, commit 3da23cb |
+| Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.068 ns | placement stage, builds begun empty at f4f43a4 (`runs/release_1_0_1.rst`) |
+| Setup and hold at every corner and mode, routed | no miss | setup +0.0097 ns (slow), hold +0.046 ns (fast) | signoff `slack`, recorded run, commit 3da23cb |
+| Engine area in its region | the whole engine between the four banks | 100% | `make check-engine-region`, recorded run, commit 3da23cb (`runs/floorplan.rst`) |
+| SRAM clock lead at `slow_1p08V_125C` | planned 0.8 to 0.9 ns, clock slew under 0.15 ns | 0.45 to 0.73 ns, slew 0.095 ns; read paths met by 0.64 ns or more | final stage, builds of cd73d53 |
+| Cells | at most 62,000 | 49,593 logic cells after synthesis, buffers and ties aside, as signoff `size` counts them; the final database holds 64,472 standard cells without fill | signoff `size`, recorded run, and final stage, commit 3da23cb |
+| DRC and LVS | clean | clean (862 rules with the kit's extra ones) | signoff `drc` and `lvs`, recorded run, commit 3da23cb |
+| Power at `typ_1p20V_25C` | | 102.19 mW | signoff `power`, recorded run, commit 3da23cb |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | signoff `mutants`, recorded run, commit 3da23cb |
+| Coverage | at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage`, recorded run, commit 3da23cb |
 | Butterfly units | 2 (3 must elaborate) | 2; 3 synthesizes to 61,612 cells | `runs/synthesis_size.rst` |
 
-Closed since the third pass: timing at every corner, the engine's floorplan (`runs/floorplan.rst`), the clock skew against the engine's paths (`runs/clock_tree.rst`), the flow's extraction against sign-off's (`runs/extraction.rst`), spare cells, four of six mutant survivors (`doc/verification.rst`), the opens of the ECO's route, the hand-off views checked against flat timing and the GDS (`runs/views.rst`), the twiddle table without its unused column, a hold patch that checks its result, and release 1.0 (`runs/release_run.rst`).
+Closed since the third pass: timing at every corner, the engine's floorplan (`runs/floorplan.rst`), the clock skew against the engine's paths (`runs/clock_tree.rst`), the flow's extraction against sign-off's (`runs/extraction.rst`), spare cells, four of six mutant survivors (`doc/verification.rst`), the opens of the ECO's route, the hand-off views checked against flat timing and the GDS (`runs/views.rst`), the twiddle table without its unused column, a hold patch that checks its result, release 1.0 (`runs/release_run.rst`), and the cause of builds that parted between machines (`runs/repeatability.rst`).
 
 Open:
 
-- Setup is met by 0.010 ns. The worst path, from `u_bin_input.oldest[3]` to `u_scheduler.job_slot_length[20]`, has 0.211 ns of clock skew against it and a `nand2_1` driving 43 fF that setup repair left at drive 1; neither was worked on (`runs/release_run.rst`).
+- Setup is met by 0.0097 ns. Each ECO round's reroute costs slack on the nets that it changed, since the round estimates them from placement: 0.06 to 0.37 ns on single endpoints in release 1.0.1's second round. Raising the second round's margins moved the `job_slot` group to +0.09 ns, and the worst endpoint is now `u_demapper.saturated[5][5]`. The `nand2_1` driving 43 fF on the `job_slot` paths stays at drive 1, and the 0.211 ns of clock skew there is almost all the 5% derate on 2 ns of clock latency, which was not worked on; a rule that split the nets of drive-1 gates made the reroute cost worse and was taken out, and a variant of it was run once (`runs/release_1_0_1.rst`).
 - The SRAM lead is below the plan's figure; the plan takes the slack at the SRAM pins as its window.
 - Two mutant survivors (`doc/verification.rst`).
 - The hold patch with its buffer beside the driver was run on one pin of the 1883c9d database (+0.021 to +0.168 ns), not in this closure, where no SRAM input was under its threshold (`runs/release_run.rst`).
 - One antenna diode of the route stage, `sram_antenna501` on a tie net of `u_bank1`, is taken out by the patch stage, because OpenRCX extracted its branch apart from the rest of the net; sign-off's antenna check passes without it (`runs/release_run.rst`).
 - The Liberty models place the block's clock 16 to 29 ps late where the chip drives the clock pins with an `sg13g2_buf_4`, since a model gives the wire to the first tree buffer only as a lumped capacitance (`doc/integration.rst`, section "Known limits and open items").
-- The detailed route repeats on one machine at a fixed thread count, but not across machines, so a rebuild on another machine can end with other figures.
+- Builds repeat at different paths, environments and processor sets on this machine at a fixed thread count; a build on another machine was not tried. Builds compare only under the same make command, since `make signoff` passes `ROUTE_SETUP_LIMIT` to every step and the step's memory layout follows it (`runs/repeatability.rst`). The global-route database differs in its bytes between builds that agree everywhere else; the cause was not traced.
 
 The RTL is frozen at commit eac66db. Later RTL changes need a reason from a report, a review or a failing test, and `doc/plan.rst` lists them with their reasons (four so far: f972cb8 for a routed setup miss, 3b87f20 for the four-state simulation, 22f9479 for the twiddle table's unused column and 0402844 for the slow path to `bin_tready`).
+
+## Release 1.0.1
+
+Release 1.0.1 is commit a75ec9b. The design, its RTL, floorplan and targets are those of release 1.0; the flow and the delivery changed:
+
+- Every OpenROAD and Yosys step runs from a fixed path with a fixed environment (`flow/tool_env.sh`, f4f43a4), since OpenROAD's results followed the checkout's path and the environment through the addresses of its objects; before, two placements at different paths mirrored two cells differently, and the builds parted from there (`runs/repeatability.rst`).
+- The Liberty models left sign-off's `rebuilt` comparison and the repository (a29e243); they are delivered from the release build with their SHA-256 below. The abstract stays committed and compared; it was committed again from the builds of this release (3da23cb), since two input pins' antenna gate areas follow the netlist.
+- The second ECO round aims setup at 0.14 ns and hold at 0.10 ns, instead of 0.06 and 0.08 ns, to cover its reroute's measured cost (5ff32ac); each ECO round and extraction writes its estimates, its extracted slacks and the cost between them (`reroute_cost.txt`); the route stage keeps the database and SHA-256 of each of its steps.
+- A rule that split the nets of drive-1 gates in the ECO rounds was tried and taken out (cab9920, cd73d53): it made the second round end at -0.137 ns (`runs/release_1_0_1.rst`).
+
+Builds: F (`/var/cache/channel_tracker/F/tree`, login environment, 15 processors) and F2 (a longer path, `env -i` with seven variables, `taskset -c 0-7`), both `make signoff THREADS=7` from an empty build/, begun at f4f43a4 and taken from the ECO rounds on again at cd73d53. Every stage database but the global route's is byte-identical between them (that one differs in its bytes only), the final one (SHA-256 03c825b6f4eaa358...) included, and so are their figures:
+
+| Figure | Build F | Build F2 |
+| --- | --- | --- |
+| Routed, extracted: setup WNS, TNS; hold | -0.365, -1.727 ns; -0.113 ns | the same |
+| First ECO round, extracted | -0.072, -0.445 ns; hold +0.011 ns | the same |
+| Second ECO round, extracted | +0.010 ns; hold +0.046 ns | the same |
+| Sign-off: setup at `slow_1p08V_125C`, hold at `fast_1p32V_m40C` | +0.0097 ns, +0.046 ns | +0.0097 ns, +0.046 ns |
+| Power at `typ_1p20V_25C`; IR drop | 102.19 mW; 0.13% | 102.19 mW; 0.13% |
+| Standard cells without fill | 64,472, 993,792 um2 | the same |
+| DRC, LVS | 0 violations (862 rules), clean | 0 violations (862 rules), clean |
+| Verdict | recorded run at 3da23cb: SIGNOFF PASS, 30 checks passed; release run at a75ec9b (`SIGNOFF_ARGS=--release`): SIGNOFF PASS, 31 checks passed, record within bounds, 590 main DRC rules | `make signoff` at a75ec9b: SIGNOFF PASS, 31 checks passed, record compared with build F's and within bounds, 862 DRC rules |
+
+SHA-256 of the release files, written by `make views` in build F (the GDS carries the date it was written, so a rebuild gives another sum for it; the Liberty models of build F2 have the same sums):
+
+| File | SHA-256 |
+| --- | --- |
+| `channel_tracker.gds` | `18fcab81392bb45ff273b4716edb3cd27cad5b01a1ad22c996fd8262cbe88a97` |
+| `channel_tracker.v` | `b5632c7c5597ca944659af7d115c1834ae3cb978201d56b36d6505c113d67a3e` |
+| `channel_tracker_physical.v` | `4f51d48a30c576e93c71571c72e420d0652158005129a5e03fe498389de0d95b` |
+| `channel_tracker_fast_1p32V_m40C.spef` | `131ce3ebb929069527f217f4df0d13af61eead0495b06c6432211a58357d8953` |
+| `channel_tracker_slow_1p08V_125C.spef` | `7b0c1e35617d2c8deeae9fe98993d1105641d28f0cc7dd4e978d87152d887bb6` |
+| `channel_tracker_typ_1p20V_25C.spef` | `6c5c315c90effc5c3e3d78009047d0ea6d12658ff090b5a7cd1c0dbc9684e4da` |
+| `channel_tracker_func.sdc` | `0e2c49f8f4a0df997e03b1f92fbf447e0867d8846014fdffcb22eee7f1329ef7` |
+| `channel_tracker_shift.sdc` | `d50f05f217a8157b006520f185d57203ea819a6d28fdcef10167f2bda1f4782a` |
+| `channel_tracker.lef` | `83d878332112b56b2feb88a5fdb1e148a6bbe60b5ab87ed01c3c38d1eca54cd1` |
+| `channel_tracker_fast_1p32V_m40C.lib` | `4a1b42b7dd81579d41a56123c9d31deecf9580cc3c8342d617cf6b23ccc45cbc` |
+| `channel_tracker_slow_1p08V_125C.lib` | `9c47cd929071bbe52142e8cd0de6166c11277488f9a2a375cd108becf9840549` |
+| `channel_tracker_typ_1p20V_25C.lib` | `3d883865040e277e943f51496d35c5c0f58e1b197674a25cc54352007894f6dc` |
+
+Open at release: the items listed under "Status".
 
 ## Release 1.0
 
