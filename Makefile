@@ -1,4 +1,6 @@
-THREADS ?= 4
+# Results follow the thread count (run record "Repeatability of the build");
+# the releases are built with 7.
+THREADS ?= 7
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -22,6 +24,13 @@ APPROVED_VIEWS = $(LIBRARY) build/approved/sg13g2_approved.lef \
 # environment, so that its result does not follow the checkout's path or the
 # machine's variables (flow/tool_env.sh).
 TOOL_ENV = flow/tool_env.sh
+# Every target gives every step the same variables, since a step's memory
+# layout, and with it its result, follows its environment: a stage that make
+# place built is the stage that make signoff would build. A sign-off build
+# routes whatever the global route gives, so that every check runs;
+# route.tcl stops below this setup slack after the global route.
+ROUTE_SETUP_LIMIT ?= -1000
+export ROUTE_SETUP_LIMIT
 OPENROAD_RUN = $(TOOL_ENV) $(OPENROAD) -no_init -exit -threads $(THREADS)
 PREFIX_ADDERS = $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 TIMED = /usr/bin/time -f %e -o

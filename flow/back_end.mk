@@ -279,9 +279,6 @@ integration-tables: $(BUILD)/views/views.done
 # and the target fails afterwards if any of them failed. SIGNOFF_ARGS=--record
 # writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
-# A sign-off build routes whatever the global route gives, so that every check
-# runs. Development runs keep route.tcl's stop at -0.4 ns.
-signoff: export ROUTE_SETUP_LIMIT = -1000
 signoff: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds $(BUILD)/views/views.done build/synth/channel_tracker.v
 	@if [ "$$(realpath $(BUILD)/final/final.odb)" != "$$(realpath build/final/final.odb)" ]; then \
 	  echo "signoff reads build/final/final.odb, which is not $(BUILD)/final/final.odb"; exit 1; fi
