@@ -231,5 +231,8 @@ function:
 # stages after placement
 -include flow/back_end.mk
 
+# release 1.1
+-include flow/eco1.mk
+
 # own checks
 -include flow/checks/checks.mk
