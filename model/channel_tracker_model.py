@@ -283,9 +283,16 @@ class ContextState:
         self.symbols_closed = 0
 
 
+RELEASES = ("1.0.1", "1.1")
+
+
 class ChannelTrackerModel:
-    def __init__(self, zero_null_words=False):
+    def __init__(self, zero_null_words=False, release="1.0.1"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
         self.zero_null_words = zero_null_words
+        self.release = release
+        self.strict_threshold = release != "1.0.1"
         self.contexts = [ContextState() for _ in range(CONTEXTS)]
         self.registers = dict(RESET_VALUE)
         self.expected = []
@@ -485,12 +492,16 @@ class ChannelTrackerModel:
 
     # gate and update
 
+    def accepts(self, weakest, threshold):
+        # release 1.0.1 accepts a data bin at the threshold, release 1.1 only above it
+        return weakest > threshold if self.strict_threshold else weakest >= threshold
+
     def _gate(self, context, state, symbol, index, y, llrs):
         settings = symbol.settings
         point, weakest = decide(llrs, settings.modulation)
         if state.age[index] is None:
             raise ScriptError("reliability read before training")
-        if weakest >= settings.threshold:
+        if self.accepts(weakest, settings.threshold):
             value = least_squares(y, point, settings.modulation)
             age = 0
         else:

@@ -3,7 +3,7 @@ import random
 
 from channel_tracker_model import (
     BINS, GRID_UNIT, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, QAM16_LEVEL,
-    QAM64_LEVEL, THRESHOLD_GAIN, TRAINING_SIGN, USED_LLRS,
+    QAM64_LEVEL, THRESHOLD_GAIN, TRAINING_SIGN, USED_LLRS, decide, demap, sat12,
 )
 
 # peak of one part of a constellation point, in grid units
@@ -179,6 +179,66 @@ def boundary_symbol(generator, estimate, modulation):
         else:
             y_pair = solve_part(hd_real, hd_imag, target, guess)
         bins.append((k, y_pair))
+    return bins
+
+
+# bins with a given weakest LLR
+
+def axis_weakest(x, t, settings):
+    """Weakest scaled LLR of one axis, with x the real or imaginary part of Y conj(Hd)."""
+    if settings.modulation in (MOD_BPSK, MOD_QPSK):
+        raw = [x]
+    elif settings.modulation == MOD_QAM16:
+        raw = [x, t - abs(x)]
+    else:
+        raw = [x, 2 * t - abs(x), t - abs(abs(x) - 2 * t)]
+    scaled = [min(max((sat12(v >> settings.llr_shift) * settings.llr_mult) >> 4, -15), 15) for v in raw]
+    return min(abs(v) for v in scaled)
+
+
+def weakest_symbol(generator, estimate, settings, targets, tries=200):
+    """Data bins whose weakest used LLR, demapped with the estimate, is targets[k] on bin k.
+
+    Each axis of Y conj(Hd) is scanned for values whose LLRs give the target, Y is solved from a
+    pair of them, and the rounded Y and its neighbours are checked with the demapper itself.
+    """
+    bins = []
+    neighbours = sorted(((a, b) for a in range(-3, 4) for b in range(-3, 4)),
+                        key=lambda step: step[0] * step[0] + step[1] * step[1])
+    for k in OCCUPIED:
+        target = targets[k]
+        hd = complex(estimate[k][0] >> 4, estimate[k][1] >> 4)
+        power = int(hd.real * hd.real + hd.imag * hd.imag)
+        if power == 0:
+            raise ValueError(f"bin {k} has a zero estimate")
+        t = (power * THRESHOLD_GAIN[settings.modulation]) >> 9
+        # only values near a decision boundary give an LLR below the clamp
+        width = (256 // max(settings.llr_mult, 1) + 2) << settings.llr_shift
+        step = max(1, (1 << settings.llr_shift) // 2)
+        levels = {MOD_QAM16: 1, MOD_QAM64: 3}.get(settings.modulation, 0)
+        scan = sorted({x for level in range(-levels, levels + 1)
+                       for x in range(level * t - width, level * t + width + 1, step)})
+        exact = [x for x in scan if axis_weakest(x, t, settings) == target]
+        above = [x for x in scan if axis_weakest(x, t, settings) >= target]
+        found = None
+        for _ in range(tries if exact else 0):
+            if settings.modulation == MOD_BPSK:
+                z = complex(generator.pick(exact), generator.pick(scan))
+            elif generator.below(2):
+                z = complex(generator.pick(exact), generator.pick(above))
+            else:
+                z = complex(generator.pick(above), generator.pick(exact))
+            guess = z * hd / power
+            for a, b in neighbours:
+                y = quantize(guess + complex(a, b))
+                if decide(demap(y, estimate[k], settings), settings.modulation)[1] == target:
+                    found = y
+                    break
+            if found:
+                break
+        if found is None:
+            raise ValueError(f"no bin {k} with weakest LLR {target}")
+        bins.append((k, found))
     return bins
 
 

@@ -8,12 +8,12 @@ import pytest
 import make_cases
 from channel_tracker_model import (
     BINS, GRID_UNIT, LOCK_CYCLES, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, RECIPROCAL,
-    THRESHOLD_GAIN, TRAINING_SIGN, TWIDDLE_COS, TWIDDLE_SIN, ChannelTrackerModel, ScriptError, bitrev6,
-    context_word, decide, demap, forward_transform, inverse_transform, update_word,
+    RELEASES, THRESHOLD_GAIN, TRAINING_SIGN, TWIDDLE_COS, TWIDDLE_SIN, ChannelTrackerModel, ScriptError,
+    bitrev6, context_word, decide, demap, forward_transform, inverse_transform, update_word,
 )
 from stimulus import (
     Generator, data_symbol, estimate_error, flat_channel, llr_shift_for, multipath_channel,
-    quantize, training_symbol,
+    quantize, rotated_channel, training_symbol, weakest_symbol,
 )
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -33,8 +33,8 @@ def as_complex(words):
 
 
 def trained_model(channel, generator, modulation, snr_db, zero_null_words=False,
-                  threshold=4, llr_mult=16, weight=3, trunc_length=16):
-    model = ChannelTrackerModel(zero_null_words=zero_null_words)
+                  threshold=4, llr_mult=16, weight=3, trunc_length=16, release="1.0.1"):
+    model = ChannelTrackerModel(zero_null_words=zero_null_words, release=release)
     shift = llr_shift_for(channel, modulation)
     model.write(0x010, context_word(modulation, threshold, llr_mult, shift))
     model.write(0x004, update_word(weight, trunc_length, 0))
@@ -47,9 +47,13 @@ def trained_model(channel, generator, modulation, snr_db, zero_null_words=False,
 
 def send_data(model, channel, generator, modulation, snr_db):
     bins, points = data_symbol(generator, channel, modulation, snr_db)
+    send_bins(model, bins)
+    return points
+
+
+def send_bins(model, bins):
     for k, (i, q) in bins:
         model.bin(0, k, 0, int(k == 63), i, q)
-    return points
 
 
 # constants
@@ -289,7 +293,89 @@ def test_apb_reset_keeps_a_later_lock(cycles, known):
     assert (value & mask & 0x100, mask & 0x100) == ((0x100, 0x100) if known else (0, 0))
 
 
-# (5) case files
+# (5) release 1.1: a data bin is accepted above the threshold
+
+def test_release_setting():
+    assert ChannelTrackerModel().release == "1.0.1"
+    assert not ChannelTrackerModel().strict_threshold
+    assert ChannelTrackerModel(release="1.1").strict_threshold
+    with pytest.raises(ValueError):
+        ChannelTrackerModel(release="1.2")
+
+
+@pytest.mark.parametrize("modulation", [MOD_BPSK, MOD_QPSK, MOD_QAM16, MOD_QAM64])
+def test_weakest_llr_at_the_threshold(modulation):
+    channel = flat_channel()
+    targets_of = {}
+    for threshold in (0, 1, 7, 14):
+        targets = [threshold + n % 2 for n in range(len(OCCUPIED))]
+        for release in RELEASES:
+            model = trained_model(channel, Generator(50), modulation, None, threshold=threshold,
+                                  release=release)
+
+            # the fitted shift may leave no bin at 15, so lower it until every bin reaches the target
+            for shift in range(llr_shift_for(channel, modulation), -1, -1):
+                model.write(0x010, context_word(modulation, threshold, 16, shift))
+                try:
+                    bins = weakest_symbol(Generator(51), model.contexts[0].estimate, model.settings(0),
+                                          dict(zip(OCCUPIED, targets)))
+                    break
+                except ValueError:
+                    continue
+            model.wait(60)
+            send_bins(model, bins)
+            ages = [model.contexts[0].age[k] for k in OCCUPIED]
+            assert [model.contexts[0].reliability[k] for k in OCCUPIED] == targets
+            if release == "1.1":
+                assert ages == [int(target == threshold) for target in targets], threshold
+            else:
+                assert ages == [0] * len(OCCUPIED), threshold
+            targets_of[release, threshold] = bins
+        assert targets_of["1.0.1", threshold] == targets_of["1.1", threshold]
+
+
+def turning_run(release, data_seed, turn):
+    generator = Generator(60)
+    channel = multipath_channel(generator)
+    model = trained_model(channel, generator, MOD_QPSK, 30.0, threshold=15, llr_mult=63,
+                          release=release)
+    data = Generator(data_seed)
+    estimates = []
+    for _ in range(8):
+        channel = rotated_channel(channel, turn)
+        send_data(model, channel, data, MOD_QPSK, 30.0)
+        estimates.append(list(model.contexts[0].estimate))
+    return model, estimates
+
+
+def test_threshold_15_tracks_on_training_alone():
+    model, turning = turning_run("1.1", 61, 0.04)
+    _, still = turning_run("1.1", 62, 0.0)
+    assert turning == still
+    assert all(model.contexts[0].age[k] == 8 for k in OCCUPIED)
+
+    # release 1.0.1 accepts the bins whose LLRs all clamp to 15
+    model, turning = turning_run("1.0.1", 61, 0.04)
+    _, still = turning_run("1.0.1", 62, 0.0)
+    assert turning != still
+    assert sum(model.contexts[0].age[k] == 0 for k in OCCUPIED) > len(OCCUPIED) // 2
+
+
+def test_threshold_0_rejects_a_zero_llr():
+    channel = flat_channel()
+    for release, age in (("1.1", 1), ("1.0.1", 0)):
+        model = trained_model(channel, Generator(63), MOD_QAM16, 30.0, threshold=0, llr_mult=0,
+                              release=release)
+        before = list(model.contexts[0].estimate)
+        send_data(model, channel, Generator(64), MOD_QAM16, 30.0)
+        assert all(model.contexts[0].age[k] == age for k in OCCUPIED)
+        assert all(model.contexts[0].reliability[k] == 0 for k in OCCUPIED)
+        if release == "1.1":
+            assert max(abs(a - b) for k in OCCUPIED
+                       for a, b in zip(model.contexts[0].estimate[k], before[k])) < 16
+
+
+# (6) case files
 
 @pytest.fixture(scope="module")
 def cases():
@@ -324,3 +410,40 @@ def test_case_limits(cases):
             fields = line.split()
             if fields[0] == "bin":
                 assert all(-2048 <= int(v) <= 2047 for v in fields[5:])
+
+
+@pytest.fixture(scope="module")
+def cases_1_1():
+    return make_cases.build_all("1.1")
+
+
+def test_case_files_of_release_1_1_are_current(cases_1_1):
+    names = [case.name for case in cases_1_1]
+    assert names == [run.__name__[4:] for run in make_cases.RUNS + make_cases.STRICT_THRESHOLD_RUNS]
+    for case in cases_1_1:
+        directory = os.path.join(make_cases.CASES_DIRECTORIES["1.1"], case.name)
+        with open(os.path.join(directory, "script.txt")) as handle:
+            assert handle.read() == case.script_text(), case.name
+        with open(os.path.join(directory, "expected.txt")) as handle:
+            assert handle.read() == case.expected_text(), case.name
+
+
+def test_case_scripts_of_release_1_1_replay(cases_1_1):
+    for case in cases_1_1:
+        directory = os.path.join(make_cases.CASES_DIRECTORIES["1.1"], case.name)
+        model = ChannelTrackerModel(release="1.1")
+        with open(os.path.join(directory, "script.txt")) as handle:
+            assert model.run_script(handle.read()) == [], case.name
+        with open(os.path.join(directory, "expected.txt")) as handle:
+            lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
+        assert lines == model.expected_lines(), case.name
+        assert make_cases.estimate_cycles(case.lines) < 40000, case.name
+
+
+def test_strict_threshold_cases_fail_on_release_1_0_1(cases_1_1):
+    for case in cases_1_1[len(make_cases.RUNS):]:
+        model = ChannelTrackerModel(release="1.0.1")
+        model.run_script(case.script_text())
+        differing = {record[1] for record, other in zip(case.model.expected, model.expected)
+                     if record != other}
+        assert differing == {0, 1, 2, 3}, case.name
