@@ -22,6 +22,7 @@ module channel_tracker_tb;
 
   typedef struct packed {
     command_kind_t kind;
+    int            part;
     int            line;
     int            context_id;
     int            bin;
@@ -37,6 +38,7 @@ module channel_tracker_tb;
   } command_t;
 
   typedef struct packed {
+    int              part;
     int              line;
     bit              is_mark;
     int              mark;
@@ -148,6 +150,8 @@ module channel_tracker_tb;
 
   // run state
   string     test_name = "";
+  string     case_folder = "tests/cases";
+  string     part_names[$];
   int        pace = 0;
   int        ready_mode = READY_ALWAYS;
   int        seed = 1;
@@ -221,12 +225,22 @@ module channel_tracker_tb;
                      $signed(llr[3]), $signed(llr[4]), $signed(llr[5]));
   endfunction
 
+  function automatic string part_file(int part, string file);
+    return part == 0 ? file : {part_names[part], "/", file};
+  endfunction
+
   function automatic string command_text(int index);
-    return $sformatf("script.txt line %0d", script[index].line);
+    if (script[index].line == 0) return {"the resets before ", part_names[script[index].part]};
+    return $sformatf("%s line %0d", part_file(script[index].part, "script.txt"), script[index].line);
+  endfunction
+
+  function automatic string expected_text(expected_t entry);
+    if (entry.line == 0) return {"the resets before ", part_names[entry.part]};
+    return $sformatf("%s line %0d", part_file(entry.part, "expected.txt"), entry.line);
   endfunction
 
   // case files
-  function automatic void read_script(string path);
+  function automatic void read_script(string path, int part);
     int       fd;
     int       line_number;
     int       fields;
@@ -246,6 +260,7 @@ module channel_tracker_tb;
       line_number++;
       if ($sscanf(text, "%s", word) < 1 || text.substr(0, 0) == "#") continue;
       command = '0;
+      command.part = part;
       command.line = line_number;
       fields = 0;
       case (word)
@@ -319,7 +334,7 @@ module channel_tracker_tb;
     $fclose(fd);
   endfunction
 
-  function automatic void read_expected(string path);
+  function automatic void read_expected(string path, int part, int mark_offset);
     int        fd;
     int        line_number;
     int        values[9];
@@ -337,13 +352,14 @@ module channel_tracker_tb;
       line_number++;
       if ($sscanf(text, "%s", word) < 1 || text.substr(0, 0) == "#") continue;
       entry = '0;
+      entry.part = part;
       entry.line = line_number;
       entry.source = -1;
       if (word == "mark" && $sscanf(text, "%s %d", word, values[0]) == 2 &&
-          values[0] >= 1 && values[0] <= reset_command.size()) begin
+          values[0] >= 1 && values[0] + mark_offset <= reset_command.size()) begin
         entry.is_mark = 1;
-        entry.mark = values[0];
-        entry.source = reset_command[values[0] - 1];
+        entry.mark = values[0] + mark_offset;
+        entry.source = reset_command[entry.mark - 1];
         for (int c = 0; c < CONTEXTS; c++) expected[c].push_back(entry);
       end else if (word == "llr" && $sscanf(text, "%s %d %d %d %d %d %d %d %d %d", word, values[0], values[1],
                                             values[2], values[3], values[4], values[5], values[6], values[7],
@@ -363,6 +379,46 @@ module channel_tracker_tb;
       end
     end
     $fclose(fd);
+  endfunction
+
+  // a case played after another starts from both resets, once every beat has arrived and the last
+  // update has finished, so that it meets the design as after power-up
+  function automatic void separate(int part);
+    command_t  command;
+    expected_t entry;
+
+    command = '0;
+    command.part = part;
+    command.kind = COMMAND_DRAIN;
+    script.push_back(command);
+    command.kind = COMMAND_WAIT;
+    command.count = 2000;
+    script.push_back(command);
+    command.kind = COMMAND_CORE_RESET;
+    command.count = 8;
+    reset_command.push_back(script.size());
+    script.push_back(command);
+    command.kind = COMMAND_APB_RESET;
+    script.push_back(command);
+
+    entry = '0;
+    entry.part = part;
+    entry.is_mark = 1;
+    entry.mark = reset_command.size();
+    entry.source = reset_command[entry.mark - 1];
+    for (int c = 0; c < CONTEXTS; c++) expected[c].push_back(entry);
+  endfunction
+
+  function automatic void read_case(string name, int part);
+    int mark_offset;
+    string folder;
+
+    part_names.push_back(name);
+    if (part != 0) separate(part);
+    mark_offset = reset_command.size();
+    folder = {case_folder, "/", name};
+    read_script({folder, "/script.txt"}, part);
+    read_expected({folder, "/expected.txt"}, part, mark_offset);
   endfunction
 
   // each expected beat is tied to the latest script bin that can have produced it. A drain waits for the
@@ -395,6 +451,7 @@ module channel_tracker_tb;
     int last[CONTEXTS];
     int budget;
     int start;
+    string shown;
 
     accept_cycle = new[script.size()];
     symbol_first = new[script.size()];
@@ -448,7 +505,9 @@ module channel_tracker_tb;
 
     cycle_budget = 3 * budget + 20000;
     if (ready_mode == READY_HOLD) cycle_budget = 3 * cycle_budget;
-    $display("test %s: %0d commands, %0d expected beats, cycle budget %0d", test_name, script.size(),
+    shown = test_name;
+    for (int part = 1; part < part_names.size(); part++) shown = {shown, " then ", part_names[part]};
+    $display("test %s: %0d commands, %0d expected beats, cycle budget %0d", shown, script.size(),
              expected_total(), cycle_budget);
   endfunction
 
@@ -472,8 +531,8 @@ module channel_tracker_tb;
     string text = "";
     for (int c = 0; c < CONTEXTS; c++) begin
       if (expected_head[c] < expected[c].size())
-        text = {text, $sformatf(" context %0d waits for expected.txt line %0d (%0d left);", c,
-                                expected[c][expected_head[c]].line, expected[c].size() - expected_head[c])};
+        text = {text, $sformatf(" context %0d waits for %s (%0d left);", c,
+                                expected_text(expected[c][expected_head[c]]), expected[c].size() - expected_head[c])};
     end
     return text == "" ? " nothing outstanding" : text;
   endfunction
@@ -510,7 +569,7 @@ module channel_tracker_tb;
     end
     entry = expected[context_id][expected_head[context_id]];
     if (entry.is_mark) begin
-      fail($sformatf("extra beat %s before core reset %0d (expected.txt line %0d)", received, entry.mark, entry.line));
+      fail($sformatf("extra beat %s before core reset %0d (%s)", received, entry.mark, expected_text(entry)));
       return;
     end
     expected_head[context_id]++;
@@ -526,8 +585,8 @@ module channel_tracker_tb;
       end
     end
     if (entry.bin != int'(data[35:30]) || entry.last != int'(last) || entry.llr != data[29:0])
-      fail($sformatf("mismatch: received %s, expected %s (expected.txt line %0d)", received,
-                     beat_text(context_id, entry.bin, entry.last, entry.llr), entry.line));
+      fail($sformatf("mismatch: received %s, expected %s (%s)", received,
+                     beat_text(context_id, entry.bin, entry.last, entry.llr), expected_text(entry)));
 
     // update latency, from the last bin of a symbol that met an idle context to the first beat of the
     // symbol queued behind it
@@ -926,7 +985,11 @@ module channel_tracker_tb;
   endfunction
 
   initial begin
+    string chained;
+
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    void'($value$plusargs("cases=%s", case_folder));
+    if (!$value$plusargs("then=%s", chained)) chained = "";
     void'($value$plusargs("pace=%d", pace));
     void'($value$plusargs("seed=%d", seed));
     if ($test$plusargs("test_mode")) test_mode = 1'b1;
@@ -939,8 +1002,16 @@ module channel_tracker_tb;
       fail("no +test=NAME given");
       finish_run();
     end
-    read_script({"tests/cases/", test_name, "/script.txt"});
-    read_expected({"tests/cases/", test_name, "/expected.txt"});
+    read_case(test_name, 0);
+
+    // cases to play after the first, named by +then=NAME,NAME
+    while (chained != "") begin
+      int comma;
+      comma = 0;
+      while (comma < chained.len() && chained[comma] != ",") comma++;
+      read_case(chained.substr(0, comma - 1), part_names.size());
+      chained = comma < chained.len() ? chained.substr(comma + 1, chained.len() - 1) : "";
+    end
     prepare();
     if (error_count != 0) finish_run();
 
@@ -964,7 +1035,7 @@ module channel_tracker_tb;
     drain(script.size());
     for (int c = 0; c < CONTEXTS; c++) begin
       if (expected_head[c] < expected[c].size())
-        fail($sformatf("context %0d: expected.txt line %0d never reached", c, expected[c][expected_head[c]].line));
+        fail($sformatf("context %0d: %s never reached", c, expected_text(expected[c][expected_head[c]])));
     end
     if (order_due.size() != 0)
       fail($sformatf("order: %0d beats of context %0d never came (%s)", order_left,
