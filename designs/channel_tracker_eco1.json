@@ -55,23 +55,23 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases_1_1"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=modulations",
-      "+test=malformed",
-      "+test=backpressure +ready=hold",
-      "+test=config",
-      "+test=core_reset",
-      "+test=apb_reset",
-      "+test=status",
-      "+test=random +pace=3 +ready=random +seed=5",
-      "+test=directed",
-      "+test=core_reset +test_mode"
+      "+test=workload +cases=tests/cases_1_1",
+      "+test=latency +then=threshold_step,threshold_15,threshold_0 +cases=tests/cases_1_1",
+      "+test=modulations +cases=tests/cases_1_1",
+      "+test=malformed +cases=tests/cases_1_1",
+      "+test=backpressure +ready=hold +cases=tests/cases_1_1",
+      "+test=config +cases=tests/cases_1_1",
+      "+test=core_reset +cases=tests/cases_1_1",
+      "+test=apb_reset +cases=tests/cases_1_1",
+      "+test=status +cases=tests/cases_1_1",
+      "+test=random +pace=3 +ready=random +seed=5 +cases=tests/cases_1_1",
+      "+test=directed +cases=tests/cases_1_1",
+      "+test=core_reset +test_mode +cases=tests/cases_1_1"
     ]
   },
   "spec": "doc/plan.rst",
