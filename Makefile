@@ -194,7 +194,7 @@ check-reroute-cost-bad:
 # and then runs the floorplan and cell checks, each with its bad case, and the
 # early sign-off run on the placed database.
 .PHONY: ci ci-flow test-model function proofs
-ci: test-model proofs function ci-flow
+ci: test-model proofs function function-eco1 ci-flow
 
 ci-flow:
 	@mkdir -p build/ci
