@@ -212,7 +212,7 @@ Every register is 32 bits wide. Unlisted bits read as zero and ignore writes.
      - [1:0] ``modulation``, [7:4] ``threshold``, [13:8] ``llr_mult``, [19:16] ``llr_shift``
      - RW
      - modulation 1, threshold 4, llr_mult 16, llr_shift 10
-     - Modulation 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM. A data bin is accepted when its weakest used LLR magnitude is at least ``threshold``. LLR scaling as given in the specification.
+     - Modulation 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM. A data bin is accepted when its weakest used LLR magnitude is at least ``threshold`` (release 1.0.1), or above ``threshold`` (release 1.1). LLR scaling as given in the specification.
    * - 0x020
      - ``STATUS``
      - [3:0] ``error``, [7:4] ``stale``, [11:8] ``locked_event``
@@ -236,6 +236,8 @@ Each context's settings (its enable, ``CONTEXTc`` and the ``UPDATE`` fields) are
 A register write reaches the core's copy within 12 ``clk`` cycles plus 4 ``pclk`` cycles after its access phase, and never before the access phase. A symbol whose first bin is accepted in between may use either value of each changed field, but never a mix within one field. Software that needs a given symbol to use new settings writes them before that symbol's first bin is sent.
 
 A data symbol updates the estimate only when its context was locked and it is well formed. A training symbol updates the estimate when it is well formed. A context becomes locked when the estimate writes of a training update have finished, and unlocked by a core reset or while the core's copy shows it disabled. The lock and its ``locked_event`` come exactly 341 cycles after the training symbol's last bin is accepted when no other context is active, the context's previous update has finished and ``llr_tready`` is held high, and never sooner. Disabling a context while one of its symbols is queued or in flight is not supported: whether that symbol's LLRs are zero is then not defined.
+
+The reliability gate accepts or rejects each unmarked data bin of a locked context. An accepted bin gives the update its decision-directed LS value, and a rejected bin gives the estimate word that it was demapped with. In release 1.0.1 a bin is accepted when its weakest used LLR magnitude is at least ``threshold``. In release 1.1 it must be above ``threshold``, so threshold 15 rejects every data bin and the context follows the channel on its training symbols alone, and threshold 0 rejects a bin whose weakest used LLR is zero. The reset value of ``threshold`` is 4 in both releases, and the reliability and age words, training bins and every other field behave the same (Channel tracker specification, section "Gate").
 
 Ordering and collisions
 -----------------------

@@ -73,9 +73,12 @@ Unused LLRs are zero. G is round(4096 g), where g is the grid unit of the conste
 Gate
 ~~~~
 
-The hard decision of a used bit is 1 when its LLR is zero or above. The decided point (dI, dQ) follows the Gray mapping of IEEE Std 802.11, clause 17: for 16-QAM, bits 00, 01, 11, 10 give -3, -1, 1, 3; for 64-QAM, bits 000, 001, 011, 010, 110, 111, 101, 100 give -7 to 7 in steps of 2; BPSK gives dI = 2b0 - 1 and dQ = 0, and QPSK dI = 2b0 - 1, dQ = 2b1 - 1. The weakest LLR is the smallest magnitude among the used LLRs, and a data bin is accepted when it is at least ``threshold``.
+The hard decision of a used bit is 1 when its LLR is zero or above. The decided point (dI, dQ) follows the Gray mapping of IEEE Std 802.11, clause 17: for 16-QAM, bits 00, 01, 11, 10 give -3, -1, 1, 3; for 64-QAM, bits 000, 001, 011, 010, 110, 111, 101, 100 give -7 to 7 in steps of 2; BPSK gives dI = 2b0 - 1 and dQ = 0, and QPSK dI = 2b0 - 1, dQ = 2b1 - 1. The weakest LLR is the smallest magnitude among the used LLRs. Release 1.0.1 accepts a data bin when its weakest LLR is at least ``threshold``, and release 1.1 only when it is above ``threshold``.
 
 .. code-block:: text
+
+   accepted, release 1.0.1    weakest >= threshold
+   accepted, release 1.1      weakest >  threshold
 
    training   H = +4Y or -4Y, by the bin's L-LTF value
    accepted   c = Y * conj(d)                    (cr = Yr*dI + Yq*dQ, ci = Yq*dI - Yr*dQ)
@@ -83,6 +86,8 @@ The hard decision of a used bit is 1 when its LLR is zero or above. The decided 
    rejected   H = the estimate that the demapper read
 
 R takes one of 14 values, selected by modulation and |d|^2 (BPSK 1024, QPSK 724, and for 16-QAM and 64-QAM the values of the formula). The reliability word holds the weakest LLR magnitude in [3:0] and the age in [11:4]. A training bin writes 15 and age 0. A data bin of a locked context reads the word, writes its weakest magnitude, and sets the age to 0 when accepted, else to the old age plus one, held at 255. When the written age equals a non-zero ``stale_limit``, the context's stale event is raised. Marked bins, unlocked contexts and disabled contexts never access the word.
+
+In release 1.1, threshold 15 rejects every data bin, because no LLR exceeds 15, and threshold 0 rejects a bin with a zero LLR among its used ones. A data symbol of a context at threshold 15 still updates. Its LS values are the words that the demapper read, so the new estimate does not depend on the received data, and only the rounding of the transforms and of the smoothing moves it, as with ``llr_mult`` 0 in release 1.0.1. The context follows the channel at its training symbols alone, and the age of every bin grows by one in each data symbol.
 
 Transforms
 ~~~~~~~~~~
