@@ -163,3 +163,23 @@ The cases below were read from the run records, the worst paths and the layout p
      - minor
      - Spare sets on a 12 by 9 grid, placed before the tree, 67 of them on the final floorplan (Channel tracker specification, section "Spare cells").
      - Placement of a91c190 and later. The cell, utilization and hold-buffer checks count the spares as they are.
+
+Release 1.1
+-----------
+
+The change of release 1.1 is listed in the same form. It is a metal-only change of the gate's compare on the spare cells of release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Release 1.0.1 accepts a data bin whose weakest LLR equals ``threshold``. Threshold 15 still accepts bins whose used LLRs all clamp at 15, so a context that sends LLRs cannot be set to track on its training symbols alone, and threshold 0 accepts a bin with a zero LLR, which carries no decision.
+     - minor
+     - A data bin is accepted only when its weakest used LLR is above ``threshold`` (Channel tracker specification, section "Gate", and Channel tracker interface, section "Configuration boundary"). The reset value stays 4.
+     - Bench cases ``threshold_step`` (every modulation, bins at the threshold and one above it), ``threshold_15`` and ``threshold_0`` of ``tests/cases_1_1``, played in the ``latency`` run of release 1.1, each failing on the RTL of release 1.0.1 and passing on that of release 1.1, and the model tests of release 1.1 (Test plan, section "Release 1.1").

@@ -14,11 +14,11 @@ The model works at the transaction level. It executes the commands of one script
    * - File
      - Contents
    * - ``model/channel_tracker_model.py``
-     - ``demap``, ``decide``, ``least_squares``, ``inverse_transform``, ``forward_transform``, ``fill_null_words``, ``smooth``, and ``ChannelTrackerModel`` with the register file, the status bits and the state of each context
+     - ``demap``, ``decide``, ``least_squares``, ``inverse_transform``, ``forward_transform``, ``fill_null_words``, ``smooth``, and ``ChannelTrackerModel`` with the register file, the status bits and the state of each context. Its ``release`` argument, ``"1.0.1"`` by default or ``"1.1"``, selects the gate's bound.
    * - ``model/stimulus.py``
-     - random source, multipath channels, training and data symbols, estimate error against the true channel
+     - random source, multipath channels, training and data symbols, symbols of a chosen weakest LLR, estimate error against the true channel
    * - ``model/make_cases.py``
-     - the bench runs, written to ``tests/cases/NAME/``
+     - the bench runs, written to ``tests/cases/NAME/``, and with ``--release 1.1`` to ``tests/cases_1_1/NAME/``
    * - ``model/test_model.py``
      - model tests (pytest)
 
@@ -68,7 +68,7 @@ Where the specification leaves a choice, the model reads it as below. A bench ru
 Case files
 ----------
 
-Each bench run NAME reads ``tests/cases/NAME/script.txt`` and ``tests/cases/NAME/expected.txt``. The first line of each is a comment that names the generator. Lines that start with ``#`` are comments, fields are separated by single spaces, and numbers are decimal unless stated otherwise. The script is executed in order.
+Each bench run NAME reads ``tests/cases/NAME/script.txt`` and ``tests/cases/NAME/expected.txt``, or the pair in the folder that the plusarg ``+cases=DIR`` names. The plusarg ``+then=NAME,NAME`` plays further cases of that folder in the same run. Before each of them the testbench waits for every expected beat, waits 2,000 more ``clk`` cycles and applies a core reset of 8 ``clk`` cycles and an APB reset of 8 ``pclk`` cycles, so that the case meets the design as after power-up, and the case's own marks count from that core reset on. Messages about a further case name its folder. The first line of each file is a comment that names the generator and its release setting. Lines that start with ``#`` are comments, fields are separated by single spaces, and numbers are decimal unless stated otherwise. The script is executed in order.
 
 .. list-table::
    :header-rows: 1
@@ -225,6 +225,104 @@ Each case of the second review (Design review, section "Second review") is shown
 
 A simulation without delays cannot tear the held word, so S6 shows the values that arrive, and the crossing itself rests on the request and acknowledge protocol. The model refuses a first bin within 60 cycles of a write, so the training symbols of S6 either follow the write by 60 cycles or have their first bin accepted before it.
 
+Release 1.1
+-----------
+
+Release 1.1 accepts a data bin only when its weakest used LLR is above ``threshold`` (Channel tracker specification, section "Gate"). ``make_cases.py --release 1.1`` writes every case of the table above with the 1.1 model to ``tests/cases_1_1/NAME/`` and adds the three cases below. The stimulus is the same wherever it does not follow the estimate. ``make_cases.py`` without the setting writes ``tests/cases/`` exactly as before (no difference under ``git diff``).
+
+The new cases place data bins at a chosen weakest LLR. Each bin is solved from the context's current estimate, and the demapper of the model confirms that its weakest used LLR is exactly the target. In ``threshold_step`` the ``llr_shift`` of each context is lowered from the fitted value until every bin can reach the threshold plus one, because a faded bin cannot reach a high LLR at the fitted shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 45 25
+
+   * - Case
+     - Bins
+     - LLR beats
+     - Contents
+     - Beats that release 1.0.1 changes (contexts 0 to 3)
+   * - ``threshold_step``
+     - 4,576
+     - 2,912
+     - Four contexts, BPSK, QPSK, 16-QAM and 64-QAM, with thresholds (6, 11, 3, 9), (14, 1, 8, 12) and (2, 7, 13, 4) in three rounds. In each round, after a training symbol, a data symbol whose bins alternate between a weakest LLR at the threshold and one above it, then an ordinary data symbol, and the same with the alternation reversed. Then, with ``stale_limit`` 1, a symbol with every bin one above the threshold must leave ``STALE`` clear, and one with every bin at the threshold must set it on every context.
+     - 505 (99, 91, 141, 174), and the second ``STALE`` read
+   * - ``threshold_15``
+     - 3,120
+     - 2,496
+     - Threshold 15 on four contexts of every modulation while each channel turns by 0.04 rad before every data symbol, with ``llr_mult`` 63 and 16 in turn, so that most LLRs of every other symbol clamp at 15. Six data symbols and a training symbol of the turned channel, twice. With ``stale_limit`` 4, ``STALE`` must be clear after the third data symbol and set after the fourth.
+     - 623 (26, 129, 194, 274)
+   * - ``threshold_0``
+     - 3,120
+     - 2,704
+     - Threshold 0 on four contexts of every modulation. Twice, a data symbol whose bins alternate between a weakest LLR of 0 and of 1, an ordinary data symbol, the reversed alternation and another ordinary symbol. Then two data symbols with ``llr_mult`` 0, which makes every LLR zero, and one with ``llr_mult`` 16. With ``stale_limit`` 1, a symbol of weakest LLR 1 must leave ``STALE`` clear and one of weakest LLR 0 must set it.
+     - 1,320 (279, 356, 335, 350), and the second ``STALE`` read
+
+The last column replays each script through the 1.0.1 model. The design description of release 1.1 runs the twelve runs of release 1.0.1 on ``tests/cases_1_1`` (``+cases=tests/cases_1_1``). Sign-off allows at most twelve runs, so the three new cases are played in the ``latency`` run after its own script (``+then=threshold_step,threshold_15,threshold_0``). The window of ``FIGURE update_latency`` ends before them.
+
+Each new case was run on both RTL copies at 5443e07, through a copy of the design description of release 1.1 whose RTL files were those of ``rtl/`` for release 1.0.1 and of ``build/eco1/rtl`` (``make eco1-rtl``) for release 1.1, with ``signoff run CONFIG --only design,bench`` and the runs below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Run
+     - Release 1.0.1 RTL
+     - Release 1.1 RTL
+   * - ``+test=threshold_step +cases=tests/cases_1_1``
+     - BENCH FAIL, first mismatch at cycle 1,605 (``expected.txt`` line 216, context 2, bin 2)
+     - BENCH PASS
+   * - ``+test=threshold_15 +cases=tests/cases_1_1``
+     - BENCH FAIL, first mismatch at cycle 1,610 (line 236, context 2, bin 7)
+     - BENCH PASS
+   * - ``+test=threshold_0 +cases=tests/cases_1_1``
+     - BENCH FAIL, first mismatch at cycle 1,605 (line 216, context 2, bin 2)
+     - BENCH PASS
+   * - ``+test=latency +then=threshold_step,threshold_15,threshold_0 +cases=tests/cases_1_1``
+     - BENCH FAIL in ``latency`` itself (line 87)
+     - BENCH PASS, ``update_latency`` 357
+
+The first ten mismatches of each of the three cases are the values of the 1.0.1 model. With expected files written from the same scripts by the 1.0.1 model, the 1.0.1 RTL gives every LLR beat of all three cases, and ``threshold_step`` and ``threshold_0`` then fail only on the ``STATUS`` read after the symbol of bins at the threshold, which shows ``stale`` clear on every context. A copy of the 1.1 RTL that accepts a bin only above ``threshold`` + 1 fails ``threshold_step`` and ``threshold_0`` at the ordinary symbol after the first alternating one. ``threshold_15`` passes on that copy, because no bin can be accepted at threshold 15 under either fault. Each of the twelve runs of ``tests/cases_1_1`` fails on the 1.0.1 RTL as well, and each run of ``tests/cases`` fails on the 1.1 RTL (sign-off bench at 7f56baa), since every case has bins at their threshold.
+
+``make function-eco1`` runs lock, design, bench, mutants and coverage of release 1.1 in continuous integration. At 5443e07 both releases reached the figures below (``make function`` and ``make function-eco1``), with the same survivors and the same points left uncovered as in the sections "Mutants" and "Coverage". The mutant draws did not fall on the gate's compare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - Release 1.0.1
+     - Release 1.1
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - ``FIGURE symbol_cycles``
+     - at most 1,120 cycles
+     - 880
+     - 880
+   * - ``FIGURE update_latency``
+     - at most 420 cycles
+     - 357
+     - 357
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 19 of 20
+     - 19 of 20
+   * - Lines covered
+     - 90%
+     - 1,462 of 1,468 (99.6%)
+     - 1,462 of 1,468 (99.6%)
+   * - Branches covered
+     - 90%
+     - 467 of 471 (99.2%)
+     - 467 of 471 (99.2%)
+
+``make function-eco1`` took 2 min 43 s on 15 processors, and the model tests 14 s instead of 4.5 s, which adds about 3 minutes to ``make ci``. The gatesim check has not been run for release 1.1, because its netlists come from the layout of the metal-only change.
+
 Mutants
 -------
 
@@ -294,12 +392,12 @@ At 0402844 the input stage's ready decision takes its tests of the queue count a
 Gate-level simulation
 ---------------------
 
-The gatesim check of sign-off runs the twelve runs on the synthesized and on the final netlist, each from three random starts and from all ones. In the sign-off run of ab34e37 all 96 simulations passed, and the equivalence check of the final netlist against the synthesized one passed with scan held off (``scan_en`` and ``test_mode`` at 0, the scan outputs not compared). The bench reaches nothing inside the design, so it runs on either netlist without change. The exact update latency, the turn order in ``status`` and the locks during APB resets in ``apb_reset`` were added to the bench after that run and have not been run on the netlists yet.
+The gatesim check of sign-off runs the twelve runs on the synthesized and on the final netlist, each from three random starts and from all ones. The release run of a75ec9b ran the testbench that checks the exact update latency, the turn order in ``status`` and the locks during APB resets in ``apb_reset``. All 96 simulations passed (24 items, each run on each netlist from four starts), and the equivalence check of the final netlist against the synthesized one passed with scan held off (``scan_en`` and ``test_mode`` at 0, the scan outputs not compared). The bench reaches nothing inside the design, so it runs on either netlist without change. The plusargs added for release 1.1 leave every run of release 1.0.1 unchanged (the twelve logs on ``rtl/`` are identical but for the simulator's own lines), so that result holds for the current testbench.
 
 Model tests
 -----------
 
-``python3 -m pytest model/test_model.py`` runs the tests below, and ``python3 model/make_cases.py`` writes the case files again. The R1 error is the rms error of the stored estimate against the true channel over the 52 occupied bins, relative to the rms of the true channel. It is bounded from the 20th data symbol on, because a weight of 3 moves the estimate a quarter of the way in each symbol and the error after training alone can exceed the bound (-16.0 dB on one channel).
+``python3 -m pytest model/test_model.py`` runs the tests below, and ``python3 model/make_cases.py`` writes the case files again (``--release 1.1`` for those of release 1.1). The R1 error is the rms error of the stored estimate against the true channel over the 52 occupied bins, relative to the rms of the true channel. It is bounded from the 20th data symbol on, because a weight of 3 moves the estimate a quarter of the way in each symbol and the error after training alone can exceed the bound (-16.0 dB on one channel).
 
 .. list-table::
    :header-rows: 1
@@ -358,7 +456,19 @@ Model tests
    * - Case files against a fresh run of ``make_cases.py``, and each script replayed through the model
      - identical, every read matches
      - passed
+   * - Release 1.1, flat channel, each modulation, thresholds 0, 1, 7 and 14, bins alternating between a weakest LLR at the threshold and one above it
+     - 1.1: bins at the threshold rejected (age 1), bins above it accepted (age 0). 1.0.1: every bin accepted. Reliability is the target in both.
+     - passed
+   * - Release 1.1, threshold 15, ``llr_mult`` 63, eight QPSK data symbols on a channel turning by 0.04 rad against a still channel with other data
+     - 1.1: the same estimate after every symbol and every age 8. 1.0.1: the estimates part, and over half the bins are accepted.
+     - passed
+   * - Release 1.1, threshold 0, ``llr_mult`` 0, flat channel, 16-QAM
+     - 1.1: every bin rejected (age 1), the estimate within 16 of its value after training. 1.0.1: every bin accepted.
+     - passed
+   * - Case files of release 1.1 against a fresh run of ``make_cases.py --release 1.1``, each script replayed through the 1.1 model, and the three new scripts through the 1.0.1 model
+     - identical, every read matches, and the 1.0.1 model changes beats on every context of each new case
+     - passed
 
 Edge-copied null words also converge on most channels well below the bound (-30 dB to -41 dB after 48 symbols), while zero-loaded ones settle at the bias of the band edges. One channel (seed 8, a deep fade near bin 26) reaches only -24.4 dB after 48 symbols, which sets the margin of the bound.
 
-Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, an APB reset that gives the core the reset values at once or leaves a later event unknown, a lock count that is one cycle longer, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design.
+Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, an APB reset that gives the core the reset values at once or leaves a later event unknown, a lock count that is one cycle longer, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design. A 1.1 model that accepts at the threshold fails nine of the ten tests of release 1.1 (all but the one of the setting itself), and one that accepts only above ``threshold`` + 1 fails the alternating bins and both case-file tests of release 1.1.
