@@ -232,6 +232,7 @@ function:
 -include flow/back_end.mk
 
 # release 1.1
+-include flow/gds_layers.mk
 -include flow/eco1.mk
 
 # own checks

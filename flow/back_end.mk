@@ -193,30 +193,35 @@ VIEW_SCRIPTS = flow/views.tcl flow/view_abstract.py flow/view_model.py constrain
 
 views: $(BUILD)/views/views.done
 
-$(BUILD)/views/views.done: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds $(VIEW_SCRIPTS)
-	@rm -rf $(BUILD)/views
-	@mkdir -p $(BUILD)/views
-	cp $(BUILD)/final/channel_tracker.gds $(BUILD)/views/
-	$(OPENROAD) -python -no_init -exit flow/view_abstract.py $(BUILD)/final/final.odb $(BUILD)/views/channel_tracker.lef \
-	  > $(BUILD)/views/abstract.log 2>&1 || { cat $(BUILD)/views/abstract.log; exit 1; }
-	BUILD=$(BUILD) VIEW=netlist $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/netlist.log 2>&1 \
-	  || { tail -20 $(BUILD)/views/netlist.log; exit 1; }
+# views of the final database and GDS in folder $(1)
+define build_views
+	@rm -rf $(1)/views
+	@mkdir -p $(1)/views
+	cp $(1)/final/channel_tracker.gds $(1)/views/
+	$(OPENROAD) -python -no_init -exit flow/view_abstract.py $(1)/final/final.odb $(1)/views/channel_tracker.lef \
+	  > $(1)/views/abstract.log 2>&1 || { cat $(1)/views/abstract.log; exit 1; }
+	BUILD=$(1) VIEW=netlist $(OPENROAD_RUN) flow/views.tcl > $(1)/views/netlist.log 2>&1 \
+	  || { tail -20 $(1)/views/netlist.log; exit 1; }
 	@for corner in $(VIEW_CORNERS); do \
 	  for view in drive model; do \
-	    BUILD=$(BUILD) VIEW=$$view CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/$${view}_$$corner.log 2>&1 \
-	      || { tail -20 $(BUILD)/views/$${view}_$$corner.log; exit 1; }; \
+	    BUILD=$(1) VIEW=$$view CORNER=$$corner $(OPENROAD_RUN) flow/views.tcl > $(1)/views/$${view}_$$corner.log 2>&1 \
+	      || { tail -20 $(1)/views/$${view}_$$corner.log; exit 1; }; \
 	  done; \
 	done
-	@for lib in $(BUILD)/views/characterize/*.raw.lib; do \
+	@for lib in $(1)/views/characterize/*.raw.lib; do \
 	  name=$$(basename $$lib .raw.lib); \
-	  $(PYTHON) flow/view_model.py $$lib $${lib%.raw.lib}_checks.tsv $(BUILD)/views/$$name.lib || exit 1; \
+	  $(PYTHON) flow/view_model.py $$lib $${lib%.raw.lib}_checks.tsv $(1)/views/$$name.lib || exit 1; \
 	done
 	@for mode in $(VIEW_MODES); do \
-	  BUILD=$(BUILD) VIEW=sdc MODE=$$mode $(OPENROAD_RUN) flow/views.tcl > $(BUILD)/views/sdc_$$mode.log 2>&1 \
-	    || { tail -20 $(BUILD)/views/sdc_$$mode.log; exit 1; }; \
+	  BUILD=$(1) VIEW=sdc MODE=$$mode $(OPENROAD_RUN) flow/views.tcl > $(1)/views/sdc_$$mode.log 2>&1 \
+	    || { tail -20 $(1)/views/sdc_$$mode.log; exit 1; }; \
 	done
-	@ls -l $(BUILD)/views
-	@touch $@
+	@ls -l $(1)/views
+	@touch $(1)/views/views.done
+endef
+
+$(BUILD)/views/views.done: $(BUILD)/final/final.odb $(BUILD)/final/channel_tracker.gds $(VIEW_SCRIPTS)
+	$(call build_views,$(BUILD))
 
 # view checks
 # check-views-timing compares each corner's model with flat timing of the same
@@ -226,16 +231,21 @@ VIEW_CHECKS = $(BUILD)/checks/views
 
 .PHONY: check-views-timing check-views-timing-bad check-views-lef check-views-lef-bad integration-tables
 
-check-views-timing: $(BUILD)/views/views.done
+# views of folder $(1) against flat timing of database $(2), work in $(3)
+define check_views_timing
 	@status=0; \
 	for corner in $(VIEW_CORNERS); do \
-	  lib=$$(ls $(BUILD)/views/channel_tracker_$${corner}_*.lib); \
+	  lib=$$(ls $(1)/views/channel_tracker_$${corner}_*.lib); \
 	  $(PYTHON) flow/view_compare.py --corner $$corner --model $$lib \
-	    --slews $(BUILD)/views/characterize/$$(basename $$lib .lib)_slews.tsv --db $(VIEW_DB) \
-	    --spef $(BUILD)/final/channel_tracker_$$corner.spef --netlist $(BUILD)/views/channel_tracker.v \
-	    --work $(VIEW_CHECKS)/$$corner --threads $(THREADS) || status=1; \
+	    --slews $(1)/views/characterize/$$(basename $$lib .lib)_slews.tsv --db $(2) \
+	    --spef $(1)/final/channel_tracker_$$corner.spef --netlist $(1)/views/channel_tracker.v \
+	    --work $(3)/$$corner --threads $(THREADS) || status=1; \
 	done; \
 	exit $$status
+endef
+
+check-views-timing: $(BUILD)/views/views.done
+	$(call check_views_timing,$(BUILD),$(VIEW_DB),$(VIEW_CHECKS))
 
 # The bad model is the slow one as write_timing_model leaves it, without the
 # derates in its setup and hold arcs, which the check must find optimistic.

@@ -77,3 +77,33 @@ from = ["u_config_sync.held_config", "u_config_sync.held_valid"]
 to = ["core_config", "u_config_sync.copy_accepted"]
 reason = "held configuration word and its valid flag, taken by the core only after the synchronized request, while the APB side holds them still"
 
+
+# metal-only change on the spare cells of release 1.0.1
+# layers names the layers that must stay as they are: the change is routed on
+# Metal1 to Metal5 and their vias, so TopMetal1 and TopMetal2 with the grid on
+# them and their vias are kept.
+[frozen]
+start = "build/final/final.odb"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# abstract of 1.1, which must equal that of 1.0.1 since pins and outline stay
+[[rebuilt]]
+committed = "views/channel_tracker_eco1.lef"
+built = "build/eco1/views/channel_tracker.lef"

@@ -18,7 +18,7 @@ checks-bad: check-four_state-bad check-scan_shift-bad check-utilization-bad chec
 
 # rtl in four states
 check-four_state:
-	$(PYTHON) flow/checks/four_state.py --build $(CHECK_BUILD)/four_state
+	$(PYTHON) flow/checks/four_state.py --build $(CHECK_BUILD)/four_state $(if $(FOUR_STATE_ROOT),--root $(FOUR_STATE_ROOT))
 
 check-four_state-bad:
 	@rm -rf $(CHECK_BUILD)/four_state_bad
