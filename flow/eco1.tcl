@@ -267,8 +267,8 @@ pin_slacks estimate $watched
 # wires of the touched nets
 # Reconnecting a pin marks its net for the incremental global route, which a
 # dont_touch cell refuses, so its flag is dropped around it.
-set touched [dict values $touched]
-foreach net $touched {
+set touched_nets [dict values $touched]
+foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -280,21 +280,68 @@ foreach net $touched {
   $pin connect $net
   $inst setDoNotTouch $kept
 }
-puts $report "nets rerouted: [lmap net $touched {$net getName}]"
+puts $report "nets rerouted: [lmap net $touched_nets {$net getName}]"
 set paths [open $out/paths.txt w]
-foreach net $touched {
+foreach net $touched_nets {
   puts $paths "rerouted [$net getName]"
 }
-puts $paths "endpoint [[[$block findInst {u_gate.accepted_1$_DFF_P_}] findITerm D] getNet] getName]"
+set accepted_d [[[$block findInst {u_gate.accepted_1$_DFF_P_}] findITerm D] getNet]
+puts $paths "endpoint [$accepted_d getName]"
 close $paths
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 
 # detailed route
+# The router holds a net with a non-default rule to that rule, while the
+# routes of 1.0.1 keep the LEF's spacing, which the kit's deck checks. Its
+# checker then finds about 200 spacing errors on the clock nets of 1.0.1 and
+# reroutes some 50 nets that the change does not touch. The rules are taken
+# off for this route, and since the router writes those nets back as taper
+# segments, their wires are saved before it and put back after it, once their
+# shapes are seen to be the same.
+proc wire_shapes {wire} {
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      lappend shapes [list [[$decoder getLayer] getName] {*}[$decoder getPoint]]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend shapes [[$decoder getVia] getName]
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend shapes [[$decoder getTechVia] getName]
+    }
+  }
+  return [lsort $shapes]
+}
+
+set rules [dict create]
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    if {[dict exists $touched [$net getName]]} {
+      error "the change touches [$net getName], which has a non-default rule"
+    }
+    set saved [odb::dbWire_create $block]
+    $saved append [$net getWire]
+    dict set rules [$net getName] [list [$net getNonDefaultRule] $saved]
+    $net setNonDefaultRule NULL
+  }
+}
+puts $report "non-default rules taken off for the route: [dict size $rules] nets"
 set route_args [list -output_drc $out/drc.rpt -output_maze $out/maze.log -verbose 1]
 detailed_route {*}$route_args
+dict for {name entry} $rules {
+  lassign $entry rule saved
+  set net [$block findNet $name]
+  if {[wire_shapes [$net getWire]] ne [wire_shapes $saved]} {
+    write_db $out/route_failed.odb
+    error "the route changed $name, which has a non-default rule"
+  }
+  $net setNonDefaultRule $rule
+  $saved attach $net
+}
 
 set open_nets {}
-foreach net $touched {
+foreach net $touched_nets {
   if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
     lappend open_nets [$net getName]
   }
@@ -316,7 +363,7 @@ set violations [regexp -all -line {^\s*violation type} [read $drc]]
 close $drc
 puts $report "router violations: $violations"
 
-foreach net $touched {
+foreach net $touched_nets {
   puts $report [format "wire %-28s %8.1f um, %d pins" [$net getName] [wire_length $net] [llength [$net getITerms]]]
 }
 close $report
