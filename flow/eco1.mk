@@ -121,3 +121,11 @@ eco1-signoff: $(ECO1)/final/final.odb $(ECO1)/final/channel_tracker.gds $(ECO1)/
 	$(SIGNOFF) run signoff/channel_tracker_eco1.toml $(ECO1_SIGNOFF_ARGS) --out $(ECO1)/signoff || status=1; \
 	$(MAKE) --no-print-directory --keep-going eco1-checks || status=1; \
 	exit $$status
+
+# picture of the change, for the run record
+.PHONY: eco1-picture
+eco1-picture: $(ECO1)/final/final.odb
+	DB=$(ECO1)/final/final.odb PATHS=$(ECO1)/eco/paths.txt REPORT=$(ECO1)/final/change.png $(GUI_RUN) \
+	  $(TOOL_ENV) $(OPENROAD) -gui -no_init -exit -threads $(THREADS) flow/eco1_picture.tcl > $(ECO1)/final/change.log 2>&1 \
+	  || { tail -20 $(ECO1)/final/change.log; exit 1; }
+	@grep "^picture area" $(ECO1)/final/change.log
