@@ -79,13 +79,13 @@ reason = "held configuration word and its valid flag, taken by the core only aft
 
 
 # metal-only change on the spare cells of release 1.0.1
-# layers names the layers that must stay as they are: the change is routed on
-# Metal1 to Metal5 and their vias, so TopMetal1 and TopMetal2 with the grid on
-# them and their vias are kept.
+# layers names the layers that must stay as they are. The change is routed on
+# Metal1 to Metal4 and Via1 to Via3, so every layer above them is kept,
+# Metal5 and TopMetal1 with the grid on them included.
 [frozen]
 start = "build/final/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[goal]]
 figure = "cells_added"
