@@ -468,3 +468,69 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 64,472
      - 993,792
      - ``release_1_0_1.rst``
+   * - build G, ``make place`` then ``make signoff`` from empty
+     - 27927e5
+     - signoff run
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_1.rst``
+   * - build G2, release 1.0.1 ``make signoff`` on build G's stages
+     - 8cfa427
+     - signoff run
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_1.rst``
+   * - trial of release 1.1 on the weakest-LLR side, copy of build F's final database
+     - 7f56baa with a first, uncommitted flow/eco1.tcl
+     - extraction
+     - -0.103
+     - -0.103
+     - 0.060
+     - 0
+     - not run
+     - 64,472
+     - 993,792
+     - ``release_1_1.rst``
+   * - build G2, release 1.1 ``make eco1-signoff``, release run
+     - d8ec93a
+     - signoff run
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_1.rst`` (record had no row yet)
+   * - build G2, release 1.1 recorded run
+     - d8ec93a
+     - signoff run
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_1.rst``
+   * - build G2, release 1.1 release run
+     - f92ca70
+     - signoff run
+     - 0.010
+     - 0
+     - 0.046
+     - 0
+     - pass
+     - 64,472
+     - 993,792
+     - ``release_1_1.rst``

@@ -8,7 +8,7 @@ The specification is in `doc/plan.rst` (units, arithmetic, memories, cycle budge
 
 ## Status
 
-The block is signed off, and release 1.0.1 is commit a75ec9b (see "Release 1.0.1" below); release 1.0, commit e89c61b, is kept below with what was found after it. `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
+The block is signed off, and release 1.0.1 is commit a75ec9b (see "Release 1.0.1" below). Release 1.1 changes the reliability gate's threshold into a strict bound as a metal-only ECO on the spare cells of 1.0.1 (see "Release 1.1"). Release 1.0, commit e89c61b, is kept below with what was found after it. `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
 
 Two builds were begun empty at f4f43a4 side by side, at two paths of the checkout, with two environments and two processor sets, and took the ECO rounds on again at cd73d53; their databases are byte-identical at every stage after the global route, the final one included (`runs/release_1_0_1.rst`). The recorded run (`make signoff SIGNOFF_ARGS=--record` at 3da23cb on build F, `runs/signoff.csv`) ended SIGNOFF PASS with 30 checks passed and the own checks passing, and it also ran the kit's extra DRC rules, which a release run leaves out above 10,000 cells, with no violation. The release run and the other build's run are in "Release 1.0.1".
 
@@ -40,9 +40,55 @@ Open:
 - The hold patch with its buffer beside the driver was run on one pin of the 1883c9d database (+0.021 to +0.168 ns), not in this closure, where no SRAM input was under its threshold (`runs/release_run.rst`).
 - One antenna diode of the route stage, `sram_antenna501` on a tie net of `u_bank1`, is taken out by the patch stage, because OpenRCX extracted its branch apart from the rest of the net; sign-off's antenna check passes without it (`runs/release_run.rst`).
 - The Liberty models place the block's clock 16 to 29 ps late where the chip drives the clock pins with an `sg13g2_buf_4`, since a model gives the wire to the first tree buffer only as a lumped capacitance (`doc/integration.rst`, section "Known limits and open items").
-- Builds repeat at different paths, environments and processor sets on this machine at a fixed thread count; a build on another machine was not tried. Builds compare only under the same make command, since `make signoff` passes `ROUTE_SETUP_LIMIT` to every step and the step's memory layout follows it (`runs/repeatability.rst`). The global-route database differs in its bytes between builds that agree everywhere else; the cause was not traced.
+- Builds repeat at different paths, environments and processor sets on this machine at a fixed thread count; a build on another machine was not tried. Since 27927e5 every make target gives every step the same variables (`ROUTE_SETUP_LIMIT` had reached the steps from `make signoff` alone, and a step's memory layout follows its environment); `make place`, then `make signoff`, from an empty build/ gave release 1.0.1's placement and final database byte for byte (build G of `runs/release_1_1.rst`). The global-route database differs in its bytes between builds that agree everywhere else; the cause was not traced.
 
 The RTL is frozen at commit eac66db. Later RTL changes need a reason from a report, a review or a failing test, and `doc/plan.rst` lists them with their reasons (four so far: f972cb8 for a routed setup miss, 3b87f20 for the four-state simulation, 22f9479 for the twiddle table's unused column and 0402844 for the slow path to `bin_tready`).
+
+## Release 1.1
+
+Release 1.1 accepts a data bin only when its weakest used LLR magnitude is above its context's `threshold`; release 1.0.1 accepts it at the threshold as well. Threshold 15 now keeps a context on its training symbols alone, and threshold 0 rejects a bin with a zero LLR. The reset value stays 4, and every other behaviour is that of 1.0.1 (interface document, section "Registers"; integration notes, section "Release 1.1").
+
+Release 1.0.1's base layers are kept, since its wafers wait before the first metal, so the change is a metal-only ECO on the spare cells of its final database. Release 1.0.1 stays as it is: its RTL, cases, flow and sign-off configuration are unchanged, and `make signoff` still rebuilds and signs off 1.0.1. The RTL of 1.1 is `rtl/` with `eco/strict_threshold.patch`, which `make eco1-rtl` applies to a copy in `build/eco1/rtl/`. `make eco1-signoff` rebuilds 1.0.1 where needed, checks the base layers of its GDS against `runs/release_1_0_1_base_layers.txt`, runs the change (`flow/eco1.tcl`), extracts and times it, builds the views of 1.1, compares the two GDS files layer by layer and runs `signoff run signoff/channel_tracker_eco1.toml` with the own checks on 1.1. The run record is `runs/release_1_1.rst`.
+
+- The change. The compare in front of `u_gate.accepted_1` gives `weakest >= threshold`. It is fed `threshold + 1` instead, and a threshold of 15 rejects the bin through the compare's training input. The weakest-LLR paths, which set the register's slack, are left as they are; a first trial that changed the compare's lowest term on the weakest-LLR side missed setup by 0.103 ns.
+- Spares used: eleven cells of `spare34` (`inv_2`, `nor2_1`, `nand2_1`, `o21ai_1`, `mux2_1`), `spare42` (`nor2_1`, `a21oi_1`, `nand2_1`, `mux2_1` and its tie-high) and `spare33` (`nor2_1`, `a21oi_1`), the sets nearest to the compare.
+- Nets: 11 new nets and 12 rewired ones (the threshold and training nets, the ties of the three sets), 23 in all, rerouted with the incremental global and detailed route; the router moved one more net, `net29522`, so sign-off's `frozen` counts 24 rerouted nets. No cell was added, removed, moved or resized, fill included.
+- Masks: Metal1, Via1, Metal2, Via2, Metal3, Via3 and Metal4 change (18, 31, 121, 133, 88, 44 and 21 shapes); every base layer, Via4, Metal5 and the top metals are unchanged.
+- Timing: the worst new path, from the threshold registers through the spare carry chain, has +0.404 ns of setup at `slow_1p08V_125C`; every changed pin has +0.613 ns of hold or more at `fast_1p32V_m40C`. The block's worst paths are those of 1.0.1.
+
+![Change of release 1.1](runs/release_1_1_change.png)
+
+Release 1.1 is commit f92ca70. Build G2 of the run record (`make eco1-signoff` at d8ec93a and f92ca70 on a copy of build G, whose `make place` and `make signoff` from an empty build/ at 27927e5 gave 1.0.1's final database byte for byte):
+
+| Figure | Release 1.0.1 (build G) | Release 1.1 (build G2) |
+| --- | --- | --- |
+| Setup at `slow_1p08V_125C`, hold at `fast_1p32V_m40C` | +0.0097 ns, +0.046 ns | +0.0097 ns, +0.046 ns |
+| `u_gate.accepted_1`, setup | +0.230 ns | +0.198 ns |
+| Power at `typ_1p20V_25C`; IR drop | 102.19 mW; 0.13% | 102.17 mW; 0.14% |
+| Standard cells without fill | 64,472, 993,792 um2 | the same |
+| `frozen` | not applicable | base layers, pins, pin order, outline, clock tree and the layers above Metal4 unchanged; 0 cells added, removed, moved or resized; 24 nets rerouted |
+| `equiv`, `rtl` | against 1.0.1's RTL | against the patched RTL |
+| DRC, LVS | 0 violations (with the kit's extra rules), clean | 0 violations (590 main rules in the release run; the kit's extra rules in the recorded run), clean |
+| Bench, mutants, coverage | 880 and 357 cycles; 28 of 30 and 19 of 20; 99.6% and 99.2% | 880 and 357 cycles with the three new cases; 28 of 30 and 19 of 20; 99.6% and 99.2% |
+| Verdict | SIGNOFF PASS, 31 checks passed, record within bounds | recorded run at d8ec93a: SIGNOFF PASS, 31 checks passed; release run at f92ca70 (`ECO1_SIGNOFF_ARGS=--release`): SIGNOFF PASS, 32 checks passed, record 17 of 17 within bounds |
+
+SHA-256 of the release files of 1.1, written by `make eco1-views` in build G2 (the GDS carries its date; the abstract is `views/channel_tracker_eco1.lef`, equal to 1.0.1's):
+
+| File | SHA-256 |
+| --- | --- |
+| `channel_tracker.gds` | `f1d0481b1cad4911ef5e167c9002907f087c63535820a69056cdb3e1eb7b4b28` |
+| `channel_tracker.v` | `9f326a1c128e63e3e4a29c9e9f64ea461045d33f35f3e50163b0cbccb70a26b0` |
+| `channel_tracker_physical.v` | `213cd53e3070805284f56024076901473af37a1bceda90f033c4ece8c362bd16` |
+| `channel_tracker_fast_1p32V_m40C.spef` | `64c72d6af0280a66e240fe6da807392f21896d486a043e1e6f48a43499522af4` |
+| `channel_tracker_slow_1p08V_125C.spef` | `119fa24544043f1c9edd3363a3fff2c9586e21e1a7fbd36187103c06a77a44f5` |
+| `channel_tracker_typ_1p20V_25C.spef` | `919f0eda7f2dacc50b3fba6d77f3039a3d4edc91e8155861e902f913d125235c` |
+| `channel_tracker_func.sdc` | `496d24fdc9875b2adb1578cb1f273b410533bcd2bb3bb233b71980996b162caa` |
+| `channel_tracker_shift.sdc` | `fe39f0e16cd67955a0c2ac0b7be6eb200560f4f19766665344589a9943dfe0b1` |
+| `channel_tracker_fast_1p32V_m40C.lib` | `abf1332cb271ad8da5eef740481b35a260caca6eb3c3b89264e40e7ccf812777` |
+| `channel_tracker_slow_1p08V_125C.lib` | `a4ad13425e8cc121d9bdeee20ce253dc884c3fc09cf3373dcf253a052cf4b026` |
+| `channel_tracker_typ_1p20V_25C.lib` | `d54f2d4f664fd066c342952d1c2ac2adda30683b4079013dd0d406557c5b3eed` |
+
+Open for 1.1: the setup margin of 0.0097 ns and the reroute cost of the ECO rounds of 1.0.1, the clock pins lumped in the Liberty models, the models for functional mode only, the two mutant survivors and the global-route database that differs in its bytes between builds, all as in 1.0.1. The router's checker holds clock nets to their non-default rule where 1.0.1's routes keep the LEF's spacing (196 places); the change routes with the rules taken off and puts those wires back unchanged, which is a workaround, not a fix of the routes. The change was built once on this machine (the same final database in a trial on a copy of build F's stages, at 6 threads against 7). `make eco1-signoff` was not run from an empty build/ in one go: build G made 1.0.1 from empty, and build G2 ran the 1.1 part on a copy of its stages, where make found every stage of 1.0.1 up to date by content.
 
 ## Release 1.0.1
 
@@ -129,7 +175,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 make ci THREADS=8
 ```
 
-This runs the model tests, the two proofs of `tests/proofs` (the gate's partial product and the input stage's ready decision, each with a case that must fail), `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, the bad cases of the check for nets in pieces and of the reroute-cost report (an endpoint list with a short line), and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
+This runs the model tests, the two proofs of `tests/proofs` (the gate's partial product and the input stage's ready decision, each with a case that must fail), `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, the bad cases of the check for nets in pieces and of the reroute-cost report (an endpoint list with a short line), and `signoff run --early` on the placed database. It also runs the bench, mutants and coverage of release 1.1 on the patched RTL (`make function-eco1`). `.ci/run` installs the packages and calls it.
 
 ## Build
 
@@ -142,6 +188,10 @@ This runs the model tests, the two proofs of `tests/proofs` (the gate's partial 
 | `make views` | GDS, abstract LEF, netlists, mode SDCs, and a Liberty model and SPEF for each corner, `build/views/`; the LEF is committed in `views/` and compared by sign-off's `rebuilt` check, the Liberty models are delivered with their SHA-256 (see the release notes) |
 | `make integration-tables VIEW_RUN=<commit>` | the generated tables of `doc/integration.rst` |
 | `make signoff` | every stage to GDS, the full sign-off run in `build/signoff/` and the own checks on the final database; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
+| `make eco1-rtl` | the RTL of release 1.1, `rtl/` with the patches of `eco/`, in `build/eco1/rtl/` |
+| `make eco1`, `make eco1-views`, `make eco1-picture` | release 1.1 from release 1.0.1's final database: base-layer check, change on the spare cells, final database with its SPEF and path slacks, GDS, views and a picture of the change, in `build/eco1/` |
+| `make eco1-signoff` | all of the above, the layer table of the two GDS files, the synthesis of the patched RTL, `signoff run signoff/channel_tracker_eco1.toml` in `build/eco1/signoff/` (`ECO1_SIGNOFF_ARGS` passes options) and the own checks on 1.1 |
+| `make check-base-layers GDS=<file>`, `make compare-gds GDS_SECOND=<file>` | base layers of a GDS against release 1.0.1's digest; layer table of two GDS files |
 
 A stage reruns only when the content of its inputs changes. `build/` must be a folder of the tree, not a link (a scratch folder bind-mounted on it serves), since every OpenROAD and Yosys step runs through `flow/tool_env.sh` from a fixed path with a fixed environment, so that its result does not follow the checkout or the machine.
 
