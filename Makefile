@@ -194,7 +194,7 @@ check-reroute-cost-bad:
 # and then runs the floorplan and cell checks, each with its bad case, and the
 # early sign-off run on the placed database.
 .PHONY: ci ci-flow test-model function proofs
-ci: test-model proofs function function-eco1 ci-flow
+ci: test-model proofs function ci-flow
 
 ci-flow:
 	@mkdir -p build/ci
@@ -231,9 +231,11 @@ function:
 # stages after placement
 -include flow/back_end.mk
 
-# release 1.1
+# layer digests and layer tables of GDS files. Release 1.1's metal-only ECO on
+# release 1.0.1's database (flow/eco1.mk, flow/eco1*.tcl, flow/eco1_nets.py,
+# eco/strict_threshold.patch, signoff/channel_tracker_eco1.toml) runs at commit
+# f92ca70 and is not part of this build.
 -include flow/gds_layers.mk
--include flow/eco1.mk
 
 # own checks
 -include flow/checks/checks.mk

@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=latency",
+      "+test=latency +then=threshold_step,threshold_15,threshold_0",
       "+test=modulations",
       "+test=malformed",
       "+test=backpressure +ready=hold",

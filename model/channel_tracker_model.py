@@ -43,6 +43,16 @@ def round_half_up(value):
     return math.floor(value + 0.5)
 
 
+def shift_half_even(value, bits):
+    """value / 2**bits rounded to the nearest integer, ties to even."""
+    quotient = value >> bits
+    remainder = value - (quotient << bits)
+    half = 1 << (bits - 1)
+    if remainder > half or (remainder == half and quotient & 1):
+        quotient += 1
+    return quotient
+
+
 def saturate(value, bits):
     low = -(1 << (bits - 1))
     high = (1 << (bits - 1)) - 1
@@ -141,7 +151,9 @@ def least_squares(y, point, modulation):
     return (sat16((c_real * reciprocal) >> 8), sat16((c_imag * reciprocal) >> 8))
 
 
-def inverse_transform(words):
+def inverse_transform(words, half_even=True):
+    """Release 1.2 rounds the inverse sum and product half to even; earlier releases
+    round them half up (half_even=False)."""
     real = [w[0] for w in words]
     imag = [w[1] for w in words]
     for stage in range(6):
@@ -154,10 +166,16 @@ def inverse_transform(words):
             j = i + distance
             diff_real = real[i] - real[j]
             diff_imag = imag[i] - imag[j]
-            real[i] = (real[i] + real[j] + 1) >> 1
-            imag[i] = (imag[i] + imag[j] + 1) >> 1
-            real[j] = sat16((diff_real * cos - diff_imag * sin + 4096) >> 13)
-            imag[j] = sat16((diff_real * sin + diff_imag * cos + 4096) >> 13)
+            if half_even:
+                real[i] = shift_half_even(real[i] + real[j], 1)
+                imag[i] = shift_half_even(imag[i] + imag[j], 1)
+                real[j] = sat16(shift_half_even(diff_real * cos - diff_imag * sin, 13))
+                imag[j] = sat16(shift_half_even(diff_real * sin + diff_imag * cos, 13))
+            else:
+                real[i] = (real[i] + real[j] + 1) >> 1
+                imag[i] = (imag[i] + imag[j] + 1) >> 1
+                real[j] = sat16((diff_real * cos - diff_imag * sin + 4096) >> 13)
+                imag[j] = sat16((diff_real * sin + diff_imag * cos + 4096) >> 13)
     return list(zip(real, imag))
 
 
@@ -283,16 +301,19 @@ class ContextState:
         self.symbols_closed = 0
 
 
-RELEASES = ("1.0.1", "1.1")
+RELEASES = ("1.0.1", "1.1", "1.2")
 
 
 class ChannelTrackerModel:
-    def __init__(self, zero_null_words=False, release="1.0.1"):
+    def __init__(self, zero_null_words=False, release="1.2"):
         if release not in RELEASES:
             raise ValueError(f"unknown release {release}")
         self.zero_null_words = zero_null_words
         self.release = release
         self.strict_threshold = release != "1.0.1"
+        # release 1.2: the inverse transform rounds half to even, and a symbol keeps the lock of its first bin
+        self.half_even_inverse = release == "1.2"
+        self.symbol_lock = release == "1.2"
         self.contexts = [ContextState() for _ in range(CONTEXTS)]
         self.registers = dict(RESET_VALUE)
         self.expected = []
@@ -482,9 +503,10 @@ class ChannelTrackerModel:
                 state.reliability[index] = 15
                 state.age[index] = 0
         else:
-            llrs = demap(y, state.estimate[index], settings, state.locked, unoccupied)
+            locked = symbol.locked if self.symbol_lock else state.locked
+            llrs = demap(y, state.estimate[index], settings, locked, unoccupied)
             self.expected.append(("llr", context, index, int(bool(last)), llrs))
-            if state.locked and not marked:
+            if locked and not marked:
                 self._gate(context, state, symbol, index, y, llrs)
 
         if last:
@@ -540,7 +562,7 @@ class ChannelTrackerModel:
         if any(word is None for word in region):
             raise ScriptError("transform region used before training")
 
-        result = forward_transform(inverse_transform(region), settings.trunc_length)
+        result = forward_transform(inverse_transform(region, self.half_even_inverse), settings.trunc_length)
         state.region = result
         for k in OCCUPIED:
             if symbol.training:

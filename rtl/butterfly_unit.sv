@@ -174,9 +174,10 @@ module butterfly_unit (
   assign twiddle_sine_negated_digits = inverse_first ? sine_digits ^ sign_flip : sine_digits;
 
   // sum scaling
-  // The inverse transform halves the sum with rounding. Its carry-in is added
-  // here rather than in the first stage, so that the shared inverse flag does
-  // not enter the carry chain of the adders behind the operand registers.
+  // The inverse transform halves the sum, rounding half to even: the carry-in is
+  // the dropped bit when the kept lowest bit is one. It is added here rather than
+  // in the first stage, so that the shared inverse flag does not enter the carry
+  // chain of the adders behind the operand registers.
   function automatic logic [15:0] saturate_sum(input logic [16:0] value);
     if (value[16] != value[15]) begin
       return value[16] ? 16'h8000 : 16'h7fff;
@@ -187,7 +188,7 @@ module butterfly_unit (
   function automatic logic [15:0] halve_sum(input logic [16:0] value);
     logic [15:0] halved;
     logic        carry;
-    carry = value[0];
+    carry = value[0] & value[1];
     for (int position = 0; position < 16; position++) begin
       halved[position] = value[position + 1] ^ carry;
       carry = carry & value[position + 1];
@@ -222,15 +223,28 @@ module butterfly_unit (
   end
 
   // final add, scale and saturate
+  // The inverse product is rounded half to even: the constant adds one half, and
+  // a tie (the thirteen bits below the kept ones all zero after it) clears the
+  // kept lowest bit. The forward product stays rounded half up.
+  logic [31:0] total_real;
+  logic [31:0] total_imag;
   logic [19:0] rounded_real;
   logic [19:0] rounded_imag;
+  logic        tie_real;
+  logic        tie_imag;
   logic [31:0] scaled_real;
   logic [31:0] scaled_imag;
 
-  assign rounded_real = 20'(fast_add(product_real[31:0], product_real[63:32], 1'b0) >> 12);
-  assign rounded_imag = 20'(fast_add(product_imag[31:0], product_imag[63:32], 1'b0) >> 12);
-  assign scaled_real = inverse_second ? {{13{rounded_real[19]}}, rounded_real[19:1]} : {{12{rounded_real[19]}}, rounded_real};
-  assign scaled_imag = inverse_second ? {{13{rounded_imag[19]}}, rounded_imag[19:1]} : {{12{rounded_imag[19]}}, rounded_imag};
+  assign total_real = fast_add(product_real[31:0], product_real[63:32], 1'b0);
+  assign total_imag = fast_add(product_imag[31:0], product_imag[63:32], 1'b0);
+  assign rounded_real = total_real[31:12];
+  assign rounded_imag = total_imag[31:12];
+  assign tie_real = total_real[12:0] == 13'd0;
+  assign tie_imag = total_imag[12:0] == 13'd0;
+  assign scaled_real = inverse_second ? {{13{rounded_real[19]}}, rounded_real[19:2], rounded_real[1] & !tie_real}
+                                      : {{12{rounded_real[19]}}, rounded_real};
+  assign scaled_imag = inverse_second ? {{13{rounded_imag[19]}}, rounded_imag[19:2], rounded_imag[1] & !tie_imag}
+                                      : {{12{rounded_imag[19]}}, rounded_imag};
 
   always_ff @(posedge clk) begin
     sum_word <= sum_second;

@@ -81,6 +81,12 @@ module demap_scheduler
   // context state
   logic [CONTEXTS-1:0] pending;
   logic [CONTEXTS-1:0] symbol_started;
+  logic [CONTEXTS-1:0] symbol_started_next;
+  logic [CONTEXTS-1:0] locked_next;
+  // the lock that a symbol's bins are issued with: the live lock between symbols,
+  // held from the symbol's first issued bin to its last, so that a disable in mid-symbol
+  // changes neither its loads nor its demapping
+  logic [CONTEXTS-1:0] symbol_locked;
   logic [5:0]          read_pointer [CONTEXTS];
   logic [5:0]          expected_bin [CONTEXTS];
   logic [1:0]          current_context;
@@ -113,7 +119,7 @@ module demap_scheduler
 
   always_comb begin
     for (int c = 0; c < CONTEXTS; c++) begin
-      loads[c] = slot_training[c] || locked[c];
+      loads[c] = slot_training[c] || symbol_locked[c];
       merges[c] = slot_well_formed[c] && record_valid && record_context == 2'(c)
                   && record_group == expected_bin[c][5:2];
       charged[c] = loads[c] && !merges[c];
@@ -212,7 +218,7 @@ module demap_scheduler
     issue_tag.context_id = issue_context;
     issue_tag.first = !symbol_started[issue_context];
     issue_tag.last = issue_last;
-    issue_tag.locked = locked[issue_context];
+    issue_tag.locked = symbol_locked[issue_context];
     issue_tag.load = loads[issue_context];
     issue_tag.load_charged = charged[issue_context];
     issue_tag.update = issue_update;
@@ -271,16 +277,28 @@ module demap_scheduler
   end
 
   // lock and status
+  always_comb begin
+    for (int c = 0; c < CONTEXTS; c++) begin
+      symbol_started_next[c] = (issue_valid && issue_context == 2'(c)) ? !issue_last : symbol_started[c];
+      locked_next[c] = locked[c];
+      if (config_valid && !context_enable[c]) begin
+        locked_next[c] = 1'b0;
+      end else if (update_done && update_done_training && update_done_context == 2'(c)) begin
+        locked_next[c] = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       locked <= '0;
+      symbol_locked <= '0;
       locked_event <= '0;
     end else begin
       for (int c = 0; c < CONTEXTS; c++) begin
-        if (config_valid && !context_enable[c]) begin
-          locked[c] <= 1'b0;
-        end else if (update_done && update_done_training && update_done_context == 2'(c)) begin
-          locked[c] <= 1'b1;
+        locked[c] <= locked_next[c];
+        if (!symbol_started_next[c]) begin
+          symbol_locked[c] <= locked_next[c];
         end
         locked_event[c] <= update_done && update_done_training && update_done_context == 2'(c);
       end
