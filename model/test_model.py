@@ -1,3 +1,4 @@
+import json
 import math
 import os
 import re
@@ -33,7 +34,7 @@ def as_complex(words):
 
 
 def trained_model(channel, generator, modulation, snr_db, zero_null_words=False,
-                  threshold=4, llr_mult=16, weight=3, trunc_length=16, release="1.0.1"):
+                  threshold=4, llr_mult=16, weight=3, trunc_length=16, release="1.2"):
     model = ChannelTrackerModel(zero_null_words=zero_null_words, release=release)
     shift = llr_shift_for(channel, modulation)
     model.write(0x010, context_word(modulation, threshold, llr_mult, shift))
@@ -296,11 +297,14 @@ def test_apb_reset_keeps_a_later_lock(cycles, known):
 # (5) release 1.1: a data bin is accepted above the threshold
 
 def test_release_setting():
-    assert ChannelTrackerModel().release == "1.0.1"
-    assert not ChannelTrackerModel().strict_threshold
-    assert ChannelTrackerModel(release="1.1").strict_threshold
+    default = ChannelTrackerModel()
+    assert default.release == "1.2"
+    assert default.strict_threshold and default.half_even_inverse and default.symbol_lock
+    older = [ChannelTrackerModel(release=release) for release in ("1.0.1", "1.1")]
+    assert [model.strict_threshold for model in older] == [False, True]
+    assert not any(model.half_even_inverse or model.symbol_lock for model in older)
     with pytest.raises(ValueError):
-        ChannelTrackerModel(release="1.2")
+        ChannelTrackerModel(release="1.3")
 
 
 @pytest.mark.parametrize("modulation", [MOD_BPSK, MOD_QPSK, MOD_QAM16, MOD_QAM64])
@@ -326,10 +330,10 @@ def test_weakest_llr_at_the_threshold(modulation):
             send_bins(model, bins)
             ages = [model.contexts[0].age[k] for k in OCCUPIED]
             assert [model.contexts[0].reliability[k] for k in OCCUPIED] == targets
-            if release == "1.1":
-                assert ages == [int(target == threshold) for target in targets], threshold
-            else:
+            if release == "1.0.1":
                 assert ages == [0] * len(OCCUPIED), threshold
+            else:
+                assert ages == [int(target == threshold) for target in targets], threshold
             targets_of[release, threshold] = bins
         assert targets_of["1.0.1", threshold] == targets_of["1.1", threshold]
 
@@ -349,10 +353,11 @@ def turning_run(release, data_seed, turn):
 
 
 def test_threshold_15_tracks_on_training_alone():
-    model, turning = turning_run("1.1", 61, 0.04)
-    _, still = turning_run("1.1", 62, 0.0)
-    assert turning == still
-    assert all(model.contexts[0].age[k] == 8 for k in OCCUPIED)
+    for release in ("1.1", "1.2"):
+        model, turning = turning_run(release, 61, 0.04)
+        _, still = turning_run(release, 62, 0.0)
+        assert turning == still
+        assert all(model.contexts[0].age[k] == 8 for k in OCCUPIED)
 
     # release 1.0.1 accepts the bins whose LLRs all clamp to 15
     model, turning = turning_run("1.0.1", 61, 0.04)
@@ -363,14 +368,14 @@ def test_threshold_15_tracks_on_training_alone():
 
 def test_threshold_0_rejects_a_zero_llr():
     channel = flat_channel()
-    for release, age in (("1.1", 1), ("1.0.1", 0)):
+    for release, age in (("1.1", 1), ("1.2", 1), ("1.0.1", 0)):
         model = trained_model(channel, Generator(63), MOD_QAM16, 30.0, threshold=0, llr_mult=0,
                               release=release)
         before = list(model.contexts[0].estimate)
         send_data(model, channel, Generator(64), MOD_QAM16, 30.0)
         assert all(model.contexts[0].age[k] == age for k in OCCUPIED)
         assert all(model.contexts[0].reliability[k] == 0 for k in OCCUPIED)
-        if release == "1.1":
+        if release != "1.0.1":
             assert max(abs(a - b) for k in OCCUPIED
                        for a, b in zip(model.contexts[0].estimate[k], before[k])) < 16
 
@@ -403,7 +408,16 @@ def test_case_scripts_replay(cases):
 
 
 def test_case_limits(cases):
-    assert len(cases) <= 12
+    # sign-off allows twelve runs, so further cases are played after a run's own (+then)
+    with open(os.path.join(REPOSITORY, "design.json")) as handle:
+        runs = json.load(handle)["bench"]["plusargs"]
+    assert len(runs) <= 12
+    played = []
+    for run in runs:
+        arguments = dict(a[1:].split("=", 1) for a in run.split() if "=" in a)
+        if "cases" not in arguments:
+            played += [arguments["test"]] + arguments.get("then", "").split(",")
+    assert sorted(name for name in set(played) if name) == sorted(case.name for case in cases)
     for case in cases:
         assert make_cases.estimate_cycles(case.lines) < 40000, case.name
         for line in case.lines:
