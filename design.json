@@ -39,12 +39,12 @@
     "plusargs": [
       "+test=workload",
       "+test=latency +then=threshold_step,threshold_15,threshold_0",
-      "+test=modulations",
+      "+test=modulations +then=rejected_drift",
       "+test=malformed",
       "+test=backpressure +ready=hold",
       "+test=config",
       "+test=core_reset",
-      "+test=apb_reset",
+      "+test=apb_reset +then=disable_in_flight",
       "+test=status",
       "+test=random +pace=3 +ready=random +seed=5",
       "+test=directed",

@@ -151,9 +151,11 @@ def least_squares(y, point, modulation):
     return (sat16((c_real * reciprocal) >> 8), sat16((c_imag * reciprocal) >> 8))
 
 
-def inverse_transform(words, half_even=True):
+def inverse_transform(words, half_even=True, product_half_even=None):
     """Release 1.2 rounds the inverse sum and product half to even; earlier releases
-    round them half up (half_even=False)."""
+    round them half up (half_even=False). product_half_even sets the product alone."""
+    if product_half_even is None:
+        product_half_even = half_even
     real = [w[0] for w in words]
     imag = [w[1] for w in words]
     for stage in range(6):
@@ -169,11 +171,13 @@ def inverse_transform(words, half_even=True):
             if half_even:
                 real[i] = shift_half_even(real[i] + real[j], 1)
                 imag[i] = shift_half_even(imag[i] + imag[j], 1)
-                real[j] = sat16(shift_half_even(diff_real * cos - diff_imag * sin, 13))
-                imag[j] = sat16(shift_half_even(diff_real * sin + diff_imag * cos, 13))
             else:
                 real[i] = (real[i] + real[j] + 1) >> 1
                 imag[i] = (imag[i] + imag[j] + 1) >> 1
+            if product_half_even:
+                real[j] = sat16(shift_half_even(diff_real * cos - diff_imag * sin, 13))
+                imag[j] = sat16(shift_half_even(diff_real * sin + diff_imag * cos, 13))
+            else:
                 real[j] = sat16((diff_real * cos - diff_imag * sin + 4096) >> 13)
                 imag[j] = sat16((diff_real * sin + diff_imag * cos + 4096) >> 13)
     return list(zip(real, imag))
@@ -249,6 +253,11 @@ RESET_VALUE = {
 # a write reaches the core within 12 clk plus 4 pclk cycles
 SETTLE_CYCLES = 60
 
+# a bin offered within this many waited cycles of an APB reset's release is accepted on the old
+# copy, since the copy of the reset values is sent two pclk edges after the release and takes at
+# least four clk edges to reach the core
+RELEASE_BIN_CYCLES = 3
+
 # a training update raises locked_event this many cycles after its last bin without
 # contention, and never sooner
 LOCK_CYCLES = 341
@@ -313,6 +322,7 @@ class ChannelTrackerModel:
         self.strict_threshold = release != "1.0.1"
         # release 1.2: the inverse transform rounds half to even, and a symbol keeps the lock of its first bin
         self.half_even_inverse = release == "1.2"
+        self.half_even_product = self.half_even_inverse
         self.symbol_lock = release == "1.2"
         self.contexts = [ContextState() for _ in range(CONTEXTS)]
         self.registers = dict(RESET_VALUE)
@@ -330,6 +340,9 @@ class ChannelTrackerModel:
         # the core's configuration copy while the APB side is held in reset
         self.core_copy = None
         self.cycles_since_write = None
+
+        # cycles waited since an APB reset was released with a bin still to come on the old copy
+        self.release_cycles = None
 
         # training locks still to come, as (cycles left, first lock), counted through waits alone
         self.lock_countdown = [None] * CONTEXTS
@@ -361,6 +374,8 @@ class ChannelTrackerModel:
     # script commands
 
     def untimed(self):
+        if self.release_cycles is not None:
+            raise ScriptError("only waits may come between an APB reset's release and the bin that follows it")
         self.lock_countdown = [None] * CONTEXTS
 
     def write(self, address, data):
@@ -406,6 +421,10 @@ class ChannelTrackerModel:
         return None
 
     def wait(self, cycles):
+        if self.release_cycles is not None:
+            self.release_cycles += cycles
+            if self.release_cycles > RELEASE_BIN_CYCLES:
+                raise ScriptError("the copy after an APB reset's release may arrive before the next bin")
         if self.cycles_since_write is not None:
             self.cycles_since_write += cycles
         for context, pending in enumerate(self.lock_countdown):
@@ -458,6 +477,16 @@ class ChannelTrackerModel:
         if self.core_copy is None:
             raise ScriptError("APB reset ended without a start")
         self.untimed()
+        self._copy_after_release()
+
+    def apb_reset_release(self):
+        """Release without waiting, so that the next bin is accepted on the old copy."""
+        if self.core_copy is None:
+            raise ScriptError("APB reset released without a start")
+        self.untimed()
+        self.release_cycles = 0
+
+    def _copy_after_release(self):
         self.core_copy = None
         self._apply_enable()
         self.cycles_since_write = 0
@@ -467,6 +496,18 @@ class ChannelTrackerModel:
         self.status_unknown &= ~bit
 
     def bin(self, context, index, training, last, i, q):
+        if self.release_cycles is None:
+            self._bin(context, index, training, last, i, q)
+            return
+
+        # the bin after a release opens a symbol on the old copy, and the reset values follow
+        if self.contexts[context].symbol is not None:
+            raise ScriptError("the bin after an APB reset's release must open a symbol")
+        self.release_cycles = None
+        self._bin(context, index, training, last, i, q)
+        self._copy_after_release()
+
+    def _bin(self, context, index, training, last, i, q):
         if not (0 <= context < CONTEXTS and 0 <= index < BINS):
             raise ScriptError("bin out of range")
         if not (-2048 <= i <= 2047 and -2048 <= q <= 2047):
@@ -546,6 +587,8 @@ class ChannelTrackerModel:
             self.status_error |= 1 << context
             self._raise_event(1 << context)
             return
+        if not (symbol.training or self.symbol_lock or symbol.locked == state.locked):
+            raise ScriptError("a disable met a symbol in flight, whose update this release leaves undefined")
         if symbol.training or symbol.locked:
             self._update(context, state, symbol)
 
@@ -562,7 +605,8 @@ class ChannelTrackerModel:
         if any(word is None for word in region):
             raise ScriptError("transform region used before training")
 
-        result = forward_transform(inverse_transform(region, self.half_even_inverse), settings.trunc_length)
+        words = inverse_transform(region, self.half_even_inverse, self.half_even_product)
+        result = forward_transform(words, settings.trunc_length)
         state.region = result
         for k in OCCUPIED:
             if symbol.training:
@@ -613,6 +657,8 @@ class ChannelTrackerModel:
                 self.apb_reset_start()
             elif command == "apb_reset_end":
                 self.apb_reset_end()
+            elif command == "apb_reset_release":
+                self.apb_reset_release()
             elif command in ("llr_hold", "llr_release"):
                 self.untimed()
             elif command in ("figure_start", "figure_end", "order"):

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import cmath
+import math
 import os
 
 import dataclasses
@@ -43,6 +45,7 @@ class Case:
         self.open = [False] * 4
         self.channels = [None] * 4
         self.snr = [30.0] * 4
+        self.sent_points = None
 
     # script commands
 
@@ -91,6 +94,10 @@ class Case:
     def apb_reset_end(self):
         self.lines.append("apb_reset_end")
         self.model.apb_reset_end()
+
+    def apb_reset_release(self):
+        self.lines.append("apb_reset_release")
+        self.model.apb_reset_release()
 
     def figure_start(self):
         self.lines.append("figure_start")
@@ -147,8 +154,8 @@ class Case:
     def data(self, context, modulation=None, fixed=None):
         if modulation is None:
             modulation = self.model.settings(context).modulation
-        bins, _ = data_symbol(self.generator, self.channels[context], modulation,
-                              self.snr[context], fixed)
+        bins, self.sent_points = data_symbol(self.generator, self.channels[context], modulation,
+                                             self.snr[context], fixed)
         return [(context, k, 0, int(k == 63), i, q) for k, (i, q) in bins]
 
     def weakest(self, context, targets):
@@ -173,6 +180,11 @@ class Case:
                         interrupt()
                     self.beat(*queue.pop(0))
                     sent += 1
+
+    def send_paced(self, symbol, idle):
+        for beat in symbol:
+            self.wait(idle)
+            self.beat(*beat)
 
     def send_shuffled(self, *symbols):
         queues = [list(symbol) for symbol in symbols if symbol]
@@ -940,11 +952,100 @@ def run_threshold_0(release="1.1"):
     return case
 
 
+# release 1.2: a symbol keeps the lock of its first bin, and rejected bins keep their estimate
+
+def run_disable_in_flight(release=RELEASE):
+    case = Case("disable_in_flight", 115, release)
+    # a mild channel, so that no bin of a locked context gives zero LLRs at llr_shift 13
+    case.channels[0] = Channel([(0, 0.9), (2, 0.3 - 0.2j)])
+    case.program_context(0, MOD_QPSK, 4, 16, 13)
+    case.enable(0x1)
+    case.send(case.training(0))
+    case.settle()
+    case.read(ADDRESS_STATUS_LIVE)
+
+    # the copy of the reset values disables context 0 a few bins into the symbol
+    for _ in range(2):
+        case.comment("APB reset released three cycles before the first bin of a data symbol, one bin every four cycles")
+        case.apb_reset_start()
+        case.wait(6)
+        case.apb_reset_release()
+        case.send_paced(case.data(0), 3)
+        case.settle(300)
+        case.read(ADDRESS_STATUS_LIVE)
+        case.read(ADDRESS_ENABLE)
+        case.write(ADDRESS_STATUS, 0xFFF)
+        case.program_context(0, MOD_QPSK, 4, 16, 13)
+        case.enable(0x1)
+        case.send(case.training(0))
+        case.send(case.data(0))
+        case.settle()
+        case.read(ADDRESS_STATUS_LIVE)
+
+    for position in (5, 22):
+        case.comment(f"ENABLE written to 0 after bin {position} of a data symbol")
+        case.send(case.data(0), interrupt_at=position, interrupt=lambda: case.enable(0x0))
+        case.settle(300)
+        case.read(ADDRESS_STATUS_LIVE)
+        case.enable(0x1)
+        case.send(case.training(0))
+        case.send(case.data(0))
+        case.settle()
+        case.read(ADDRESS_STATUS_LIVE)
+    case.read(ADDRESS_STATUS)
+    return case
+
+
+# a static channel of three taps in units of Y, on which the half-up rounding of the inverse
+# transform moved a rejected bin by about 5 LSB a symbol
+THREE_TAPS = [(0, 1000), (1, 400), (2, 150 * cmath.exp(0.75j * math.pi))]
+
+# largest move of an estimate part from its training value while every bin is rejected, in LSB
+DRIFT_BOUND = 12
+
+
+def run_rejected_drift(release=RELEASE):
+    case = Case("rejected_drift", 116, release)
+    case.channels[0] = case.channels[1] = Channel(THREE_TAPS, scale=1.0)
+    case.channels[2] = multipath_channel(case.generator, taps=8)
+    case.snr = [None] * 4
+    case.program_context(0, MOD_QAM64, 15, 16, 11)
+    case.program_context(1, MOD_QAM64, 0, 16, 11)
+    case.program_context(2, MOD_QAM64, 15)
+    case.enable(0x7)
+
+    # the product's rounding shows only when every tap is kept, so context 2 joins at trunc_length 64
+    phases = [(3, 16, [0, 1], 24), (15, 16, [0, 1], 24), (3, 64, [0, 1, 2], 20)]
+    for weight, length, contexts, symbols in phases:
+        case.comment(f"threshold 15 and 0 on the same data, weight {weight}, trunc_length {length}"
+                     + (", and context 2 on eight taps" if 2 in contexts else ""))
+        case.program_update(weight, length, 0)
+        case.send(*(case.training(c) for c in contexts))
+        trained = [list(case.model.contexts[c].estimate) for c in contexts]
+        for _ in range(symbols):
+            shared = case.data(0)
+            points = dict(zip(OCCUPIED, case.sent_points))
+            start = len(case.model.expected)
+            case.send(shared, [(1,) + beat[1:] for beat in shared], *(case.data(c) for c in contexts[2:]))
+            for _, context, index, _, llrs in case.model.expected[start:]:
+                if context != 2:
+                    assert decide(llrs, MOD_QAM64)[0] == points[index], (context, index)
+        for context, start in zip(contexts, trained):
+            if context != 1:
+                estimate = case.model.contexts[context].estimate
+                drift = max(abs(a - b) for k in OCCUPIED for a, b in zip(estimate[k], start[k]))
+                assert drift <= DRIFT_BOUND, (context, weight, length, drift)
+        case.settle(300)
+    case.read(ADDRESS_STATUS_LIVE)
+    return case
+
+
 RUNS = [
     run_workload, run_latency, run_modulations, run_malformed, run_backpressure,
     run_config, run_core_reset, run_apb_reset, run_status, run_random, run_directed,
 ]
 STRICT_THRESHOLD_RUNS = [run_threshold_step, run_threshold_15, run_threshold_0]
+SYMBOL_LOCK_RUNS = [run_disable_in_flight, run_rejected_drift]
 
 
 # rough cycle count, not the RTL timing
@@ -1001,9 +1102,16 @@ def estimate_cycles(lines):
     return int(max(time, last_output))
 
 
+def runs_of(release):
+    if release == "1.0.1":
+        return RUNS
+    if release == "1.1":
+        return RUNS + STRICT_THRESHOLD_RUNS
+    return RUNS + STRICT_THRESHOLD_RUNS + SYMBOL_LOCK_RUNS
+
+
 def build_all(release=RELEASE):
-    runs = RUNS if release == "1.0.1" else RUNS + STRICT_THRESHOLD_RUNS
-    return [run(release) for run in runs]
+    return [run(release) for run in runs_of(release)]
 
 
 def main():

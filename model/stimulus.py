@@ -41,7 +41,7 @@ class Generator:
 
 
 class Channel:
-    def __init__(self, taps):
+    def __init__(self, taps, scale=None):
         self.taps = taps
         self.response = [
             sum(gain * complex(math.cos(2 * math.pi * k * delay / BINS),
@@ -49,8 +49,9 @@ class Channel:
                 for delay, gain in taps)
             for k in range(BINS)
         ]
+        # taps in units of Y when the scale is given
         peak = max(abs(self.response[k]) for k in OCCUPIED)
-        self.scale = FULL_SCALE / peak
+        self.scale = FULL_SCALE / peak if scale is None else scale
 
     def mean_power(self):
         return sum(abs(self.response[k]) ** 2 for k in OCCUPIED) / len(OCCUPIED)

@@ -1,4 +1,3 @@
-import json
 import math
 import os
 import re
@@ -6,14 +5,17 @@ import re
 import numpy as np
 import pytest
 
+import json
+
 import make_cases
 from channel_tracker_model import (
     BINS, GRID_UNIT, LOCK_CYCLES, MOD_BPSK, MOD_QAM16, MOD_QAM64, MOD_QPSK, OCCUPIED, RECIPROCAL,
-    RELEASES, THRESHOLD_GAIN, TRAINING_SIGN, TWIDDLE_COS, TWIDDLE_SIN, ChannelTrackerModel, ScriptError,
-    bitrev6, context_word, decide, demap, forward_transform, inverse_transform, update_word,
+    RELEASE_BIN_CYCLES, RELEASES, THRESHOLD_GAIN, TRAINING_SIGN, TWIDDLE_COS, TWIDDLE_SIN,
+    ChannelTrackerModel, ScriptError, bitrev6, context_word, decide, demap, forward_transform,
+    inverse_transform, update_word,
 )
 from stimulus import (
-    Generator, data_symbol, estimate_error, flat_channel, llr_shift_for, multipath_channel,
+    Channel, Generator, data_symbol, estimate_error, flat_channel, llr_shift_for, multipath_channel,
     quantize, rotated_channel, training_symbol, weakest_symbol,
 )
 
@@ -299,10 +301,12 @@ def test_apb_reset_keeps_a_later_lock(cycles, known):
 def test_release_setting():
     default = ChannelTrackerModel()
     assert default.release == "1.2"
-    assert default.strict_threshold and default.half_even_inverse and default.symbol_lock
+    assert default.strict_threshold and default.half_even_inverse and default.half_even_product
+    assert default.symbol_lock
     older = [ChannelTrackerModel(release=release) for release in ("1.0.1", "1.1")]
     assert [model.strict_threshold for model in older] == [False, True]
-    assert not any(model.half_even_inverse or model.symbol_lock for model in older)
+    assert not any(model.half_even_inverse or model.half_even_product or model.symbol_lock
+                   for model in older)
     with pytest.raises(ValueError):
         ChannelTrackerModel(release="1.3")
 
@@ -380,7 +384,157 @@ def test_threshold_0_rejects_a_zero_llr():
                        for a, b in zip(model.contexts[0].estimate[k], before[k])) < 16
 
 
-# (6) case files
+# (6) release 1.2: a symbol keeps the lock of its first bin
+
+def test_disable_in_flight_keeps_the_lock_of_the_first_bin():
+    channel = flat_channel()
+    bins, _ = data_symbol(Generator(71), channel, MOD_QPSK, 30.0)
+
+    # release 1.1 zeroes the LLRs from the disable on and leaves the update undefined
+    model = trained_model(channel, Generator(70), MOD_QPSK, 30.0, release="1.1")
+    send_bins(model, bins[:10])
+    model.write(0x000, 0x0)
+    with pytest.raises(ScriptError):
+        send_bins(model, bins[10:])
+    zero = [not any(record[4]) for record in model.expected]
+    assert zero == [False] * 10 + [True] * (len(OCCUPIED) - 10)
+
+    model = trained_model(channel, Generator(70), MOD_QPSK, 30.0)
+    send_bins(model, bins[:10])
+    model.write(0x000, 0x0)
+    send_bins(model, bins[10:])
+    assert all(any(record[4]) for record in model.expected)
+    assert len(model.updates) == 2
+    assert model.read(0x024)[0] == 0x0
+
+    # the next training locks again, and the data behind it is demapped
+    model.write(0x000, 0x1)
+    model.wait(60)
+    for k, (i, q) in training_symbol(Generator(72), channel, 30.0):
+        model.bin(0, k, 1, int(k == 63), i, q)
+    start = len(model.expected)
+    send_data(model, channel, Generator(73), MOD_QPSK, 30.0)
+    assert model.read(0x024)[0] == 0x1
+    assert all(any(record[4]) for record in model.expected[start:])
+
+
+def test_apb_reset_release_leaves_one_bin_on_the_old_copy():
+    channel = flat_channel()
+    model = trained_model(channel, Generator(74), MOD_QPSK, 30.0)
+    model.apb_reset_start()
+    model.wait(6)
+    model.apb_reset_release()
+    with pytest.raises(ScriptError):
+        model.read(0x024)
+    bins, _ = data_symbol(Generator(75), channel, MOD_QPSK, 30.0)
+    start = len(model.expected)
+    for k, (i, q) in bins:
+        model.wait(RELEASE_BIN_CYCLES)
+        model.bin(0, k, 0, int(k == 63), i, q)
+    assert len(model.expected) - start == len(OCCUPIED)
+    assert all(any(record[4]) for record in model.expected[start:])
+    assert len(model.updates) == 2
+    assert model.read(0x000)[0] == 0x0
+    assert model.read(0x024)[0] == 0x0
+
+    # a later bin may meet the reset values, so the model refuses it
+    model = trained_model(channel, Generator(74), MOD_QPSK, 30.0)
+    model.apb_reset_start()
+    model.apb_reset_release()
+    with pytest.raises(ScriptError):
+        model.wait(RELEASE_BIN_CYCLES + 1)
+
+
+# (7) release 1.2: a rejected bin keeps its estimate
+
+DRIFT_SYMBOLS = 200
+
+# name: (channel, weight, trunc_length, whether the product's rounding alone drifts)
+DRIFT_CHANNELS = {
+    "three taps, weight 3": (Channel(make_cases.THREE_TAPS, scale=1.0), 3, 16, False),
+    "three taps, weight 15": (Channel(make_cases.THREE_TAPS, scale=1.0), 15, 16, False),
+    "six taps, weight 0": (multipath_channel(Generator(80)), 0, 16, False),
+    "eight taps, trunc_length 64, weight 3": (multipath_channel(Generator(81), taps=8), 3, 64, True),
+    "eight taps, trunc_length 64, weight 15": (multipath_channel(Generator(6), taps=8), 15, 64, True),
+}
+
+
+HALF_UP = ("half_even_inverse", "half_even_product")
+
+
+def rejected_drift(channel, weight, trunc_length, half_up=()):
+    """Largest move of any estimate part from its training value over all-rejected symbols."""
+    model = ChannelTrackerModel()
+    for rounding in half_up:
+        setattr(model, rounding, False)
+    model.write(0x010, context_word(MOD_QAM64, 15, 16, 11))
+    model.write(0x004, update_word(weight, trunc_length, 0))
+    model.write(0x000, 0x1)
+    model.wait(60)
+    generator = Generator(82)
+    for k, (i, q) in training_symbol(generator, channel, None):
+        model.bin(0, k, 1, int(k == 63), i, q)
+    trained = list(model.contexts[0].estimate)
+    worst = 0
+    for _ in range(DRIFT_SYMBOLS):
+        send_data(model, channel, generator, MOD_QAM64, None)
+        estimate = model.contexts[0].estimate
+        worst = max(worst, max(abs(a - b) for k in OCCUPIED for a, b in zip(estimate[k], trained[k])))
+    assert all(model.contexts[0].age[k] == DRIFT_SYMBOLS for k in OCCUPIED)
+    return worst
+
+
+@pytest.mark.parametrize("name", DRIFT_CHANNELS)
+def test_rejected_bins_keep_their_estimate(name):
+    channel, weight, length, product = DRIFT_CHANNELS[name]
+    held = rejected_drift(channel, weight, length)
+    half_up = rejected_drift(channel, weight, length, HALF_UP)
+    sum_only = rejected_drift(channel, weight, length, HALF_UP[1:]) if product else None
+    print(f"{name}: {held} LSB over {DRIFT_SYMBOLS} rejected symbols, {half_up} LSB with both "
+          f"inverse roundings half up" + (f", {sum_only} LSB with the product's alone" if product else ""))
+    assert held <= make_cases.DRIFT_BOUND
+    assert half_up > make_cases.DRIFT_BOUND
+    if product:
+        assert sum_only > make_cases.DRIFT_BOUND
+
+
+def wrong_decisions(weight, half_up=(), symbols=150):
+    """Wrong decisions of a context at threshold 15 and one at threshold 0 on the same data."""
+    channel = Channel(make_cases.THREE_TAPS, scale=1.0)
+    model = ChannelTrackerModel()
+    for rounding in half_up:
+        setattr(model, rounding, False)
+    model.write(0x010, context_word(MOD_QAM64, 15, 16, 11))
+    model.write(0x014, context_word(MOD_QAM64, 0, 16, 11))
+    model.write(0x004, update_word(weight, 16, 0))
+    model.write(0x000, 0x3)
+    model.wait(60)
+    generator = Generator(83)
+    training = training_symbol(generator, channel, None)
+    wrong = [0, 0]
+    for context in (0, 1):
+        for k, (i, q) in training:
+            model.bin(context, k, 1, int(k == 63), i, q)
+    for _ in range(symbols):
+        bins, points = data_symbol(generator, channel, MOD_QAM64, None)
+        for context in (0, 1):
+            start = len(model.expected)
+            for k, (i, q) in bins:
+                model.bin(context, k, 0, int(k == 63), i, q)
+            decided = [decide(record[4], MOD_QAM64)[0] for record in model.expected[start:]]
+            wrong[context] += sum(point != sent for point, sent in zip(decided, points))
+    return wrong
+
+
+@pytest.mark.parametrize("weight", [3, 15])
+def test_rejected_bins_decide_correctly(weight):
+    assert wrong_decisions(weight) == [0, 0]
+    half_up = wrong_decisions(weight, HALF_UP)
+    print(f"weight {weight}: {half_up[0]} wrong decisions at threshold 15 with the inverse rounding half up")
+    assert half_up[0] > 0 and half_up[1] == 0
+
+
+# (8) case files
 
 @pytest.fixture(scope="module")
 def cases():
@@ -452,6 +606,22 @@ def test_case_scripts_of_release_1_1_replay(cases_1_1):
             lines = [line.rstrip("\n") for line in handle if not line.startswith("#")]
         assert lines == model.expected_lines(), case.name
         assert make_cases.estimate_cycles(case.lines) < 40000, case.name
+
+
+def test_symbol_lock_cases_fail_on_release_1_1(cases):
+    for case in cases[len(make_cases.RUNS) + len(make_cases.STRICT_THRESHOLD_RUNS):]:
+        model = ChannelTrackerModel(release="1.1")
+        if case.name == "disable_in_flight":
+            # the first symbol in flight loses its LLRs at the disable, and its update is undefined
+            with pytest.raises(ScriptError):
+                model.run_script(case.script_text())
+            assert all(any(record[4]) for record in case.model.expected if record[0] == "llr")
+            assert sum(not any(record[4]) for record in model.expected) >= 40
+        else:
+            model.run_script(case.script_text())
+        differing = {record[1] for record, other in zip(case.model.expected, model.expected)
+                     if record != other}
+        assert differing, case.name
 
 
 def test_strict_threshold_cases_fail_on_release_1_0_1(cases_1_1):

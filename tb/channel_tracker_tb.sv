@@ -17,7 +17,8 @@ module channel_tracker_tb;
     COMMAND_FIGURE_END,
     COMMAND_LLR_HOLD,
     COMMAND_LLR_RELEASE,
-    COMMAND_ORDER
+    COMMAND_ORDER,
+    COMMAND_APB_RESET_RELEASE
   } command_kind_t;
 
   typedef struct packed {
@@ -306,6 +307,7 @@ module channel_tracker_tb;
         "drain": command.kind = COMMAND_DRAIN;
         "apb_reset_start": command.kind = COMMAND_APB_RESET_START;
         "apb_reset_end": command.kind = COMMAND_APB_RESET_END;
+        "apb_reset_release": command.kind = COMMAND_APB_RESET_RELEASE;
         "figure_start": command.kind = COMMAND_FIGURE_START;
         "llr_hold": command.kind = COMMAND_LLR_HOLD;
         "llr_release": command.kind = COMMAND_LLR_RELEASE;
@@ -487,7 +489,7 @@ module channel_tracker_tb;
         COMMAND_WAIT: budget += script[i].count;
         COMMAND_DRAIN: budget += 2 * QUIET_CYCLES + 1000;
         COMMAND_APB_RESET: budget += 3 * script[i].count + 20;
-        COMMAND_APB_RESET_END: budget += 20;
+        COMMAND_APB_RESET_END, COMMAND_APB_RESET_RELEASE: budget += 20;
         COMMAND_FIGURE_START: start = i;
         COMMAND_FIGURE_END: begin
           window_start[script[i].figure] = start;
@@ -920,6 +922,13 @@ module channel_tracker_tb;
         align_pclk();
         presetn = 1'b1;
         repeat (2) @(negedge pclk);
+      end
+
+      // released at a pclk falling edge with no wait, so that a bin that follows is accepted before the
+      // copy of the reset values reaches the core
+      COMMAND_APB_RESET_RELEASE: begin
+        align_pclk();
+        presetn = 1'b1;
       end
 
       COMMAND_LLR_HOLD: begin
