@@ -982,9 +982,13 @@ def run_disable_in_flight(release=RELEASE):
         case.settle()
         case.read(ADDRESS_STATUS_LIVE)
 
-    for position in (5, 22):
-        case.comment(f"ENABLE written to 0 after bin {position} of a data symbol")
-        case.send(case.data(0), interrupt_at=position, interrupt=lambda: case.enable(0x0))
+    # a disable that lands within the first load batch left the stale record, one that lands later did not
+    for position in (1, 3):
+        case.comment(f"ENABLE written to 0 after bin {position} of a data symbol, one bin every four cycles")
+        symbol = case.data(0)
+        case.send_paced(symbol[:position], 3)
+        case.enable(0x0)
+        case.send_paced(symbol[position:], 3)
         case.settle(300)
         case.read(ADDRESS_STATUS_LIVE)
         case.enable(0x1)
