@@ -14,11 +14,11 @@ The model works at the transaction level. It executes the commands of one script
    * - File
      - Contents
    * - ``model/channel_tracker_model.py``
-     - ``demap``, ``decide``, ``least_squares``, ``inverse_transform``, ``forward_transform``, ``fill_null_words``, ``smooth``, and ``ChannelTrackerModel`` with the register file, the status bits and the state of each context. Its ``release`` argument, ``"1.0.1"`` by default or ``"1.1"``, selects the gate's bound.
+     - ``demap``, ``decide``, ``least_squares``, ``inverse_transform``, ``forward_transform``, ``fill_null_words``, ``smooth``, and ``ChannelTrackerModel`` with the register file, the status bits and the state of each context. Its ``release`` argument, ``"1.2"`` by default, ``"1.1"`` or ``"1.0.1"``, selects the gate's bound, the rounding of the inverse transform and the lock that a symbol's bins are demapped with (section "Release 1.2").
    * - ``model/stimulus.py``
      - random source, multipath channels, training and data symbols, symbols of a chosen weakest LLR, estimate error against the true channel
    * - ``model/make_cases.py``
-     - the bench runs, written to ``tests/cases/NAME/``, and with ``--release 1.1`` to ``tests/cases_1_1/NAME/``
+     - the bench runs of release 1.2, written to ``tests/cases/NAME/``, and with ``--release 1.1`` those of release 1.1 to ``tests/cases_1_1/NAME/``
    * - ``model/test_model.py``
      - model tests (pytest)
 
@@ -95,6 +95,8 @@ Each bench run NAME reads ``tests/cases/NAME/script.txt`` and ``tests/cases/NAME
      - Assert ``presetn`` at the next ``clk`` falling edge and go on with the script, so that a ``bin`` that follows is accepted after the assertion. The script has no APB transfer until ``apb_reset_end``.
    * - ``apb_reset_end``
      - Release ``presetn`` at a ``pclk`` falling edge and wait two ``pclk`` cycles.
+   * - ``apb_reset_release``
+     - Release ``presetn`` at a ``pclk`` falling edge and go on with the script at once. Only ``wait`` lines of at most 3 cycles in all may come before the next ``bin``, which must open a symbol. That bin is accepted on the core's old copy, because the copy of the reset values is sent two ``pclk`` edges after the release and needs at least four ``clk`` edges to reach the core. The model takes the reset values after that bin.
    * - ``figure_start``, ``figure_end NAME``
      - Measurement window for the figure NAME.
    * - ``llr_hold``, ``llr_release``
@@ -228,7 +230,7 @@ A simulation without delays cannot tear the held word, so S6 shows the values th
 Release 1.1
 -----------
 
-Release 1.1 accepts a data bin only when its weakest used LLR is above ``threshold`` (Channel tracker specification, section "Gate"). ``make_cases.py --release 1.1`` writes every case of the table above with the 1.1 model to ``tests/cases_1_1/NAME/`` and adds the three cases below. The stimulus is the same wherever it does not follow the estimate. ``make_cases.py`` without the setting writes ``tests/cases/`` exactly as before (no difference under ``git diff``).
+Release 1.1 accepts a data bin only when its weakest used LLR is above ``threshold`` (Channel tracker specification, section "Gate"). ``make_cases.py --release 1.1`` writes every case of the table above with the 1.1 model to ``tests/cases_1_1/NAME/`` and adds the three cases below. The stimulus is the same wherever it does not follow the estimate. At 9b7fdde ``make_cases.py`` without the setting wrote ``tests/cases/`` of release 1.0.1 exactly as before. It now writes the cases of release 1.2 (section "Release 1.2").
 
 The new cases place data bins at a chosen weakest LLR. Each bin is solved from the context's current estimate, and the demapper of the model confirms that its weakest used LLR is exactly the target. In ``threshold_step`` the ``llr_shift`` of each context is lowered from the fitted value until every bin can reach the threshold plus one, because a faded bin cannot reach a high LLR at the fitted shift.
 
@@ -283,7 +285,7 @@ Each new case was run on both RTL copies at 5443e07, through a copy of the desig
 
 The first ten mismatches of each of the three cases are the values of the 1.0.1 model. With expected files written from the same scripts by the 1.0.1 model, the 1.0.1 RTL gives every LLR beat of all three cases, and ``threshold_step`` and ``threshold_0`` then fail only on the ``STATUS`` read after the symbol of bins at the threshold, which shows ``stale`` clear on every context. A copy of the 1.1 RTL that accepts a bin only above ``threshold`` + 1 fails ``threshold_step`` and ``threshold_0`` at the ordinary symbol after the first alternating one. ``threshold_15`` passes on that copy, because no bin can be accepted at threshold 15 under either fault. Each of the twelve runs of ``tests/cases_1_1`` fails on the 1.0.1 RTL as well, and each run of ``tests/cases`` fails on the 1.1 RTL (sign-off bench at 7f56baa), since every case has bins at their threshold.
 
-``make function-eco1`` runs lock, design, bench, mutants and coverage of release 1.1 in continuous integration. At 5443e07 both releases reached the figures below (``make function`` and ``make function-eco1``), with the same survivors and the same points left uncovered as in the sections "Mutants" and "Coverage". The mutant draws did not fall on the gate's compare.
+``make function-eco1`` ran lock, design, bench, mutants and coverage of release 1.1 in continuous integration until 4ac9093, where the build of release 1.1 left the Makefile. At 5443e07 both releases reached the figures below (``make function`` and ``make function-eco1``), with the same survivors and the same points left uncovered as in the sections "Mutants" and "Coverage". The mutant draws did not fall on the gate's compare.
 
 .. list-table::
    :header-rows: 1
@@ -322,6 +324,101 @@ The first ten mismatches of each of the three cases are the values of the 1.0.1 
      - 467 of 471 (99.2%)
 
 ``make function-eco1`` took 2 min 43 s on 15 processors, and the model tests 14 s instead of 4.5 s, which adds about 3 minutes to ``make ci``. The gatesim check has not been run for release 1.1, because its netlists come from the layout of the metal-only change.
+
+Release 1.2
+-----------
+
+Release 1.2 mends two faults of release 1.1. A context whose lock fell in the middle of a symbol (an APB reset, whose copy disables every context, or a write of 0 to its ``ENABLE`` bit) left the scheduler's load-batch record stale, and the context's next training symbol then stopped the block. The scheduler now issues every bin of a symbol with the lock that its context had when the symbol's first bin was issued, for the loads, the zeroing of the LLRs and the gate. A rejected bin drifted through the half-up rounding of the inverse transform, by about 5 LSB a symbol on a three-tap channel, until the LLRs of a context at threshold 15 gave wrong bits. The inverse transform now rounds its sum and its product half to even, and the forward product and the smoothing keep their half-up rounding.
+
+The model of release 1.2 (the default) demaps and gates each data bin with the lock that its context had at the symbol's first bin, and rounds the inverse sum and product half to even (``inverse_transform(words, half_even=True)``, with ``product_half_even`` for the product alone). ``make_cases.py`` writes the fourteen cases of release 1.1 and the two below to ``tests/cases`` with this model. ``make_cases.py --release 1.1`` still writes ``tests/cases_1_1`` unchanged (no difference under ``git status`` after a fresh run, and the model tests compare every file).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 45 25
+
+   * - Case
+     - Bins
+     - LLR beats
+     - Contents
+     - Checks
+   * - ``disable_in_flight``
+     - 676
+     - 416
+     - Context 0 with ``CONTEXT0`` = 0x000D1041 (QPSK, threshold 4, ``llr_mult`` 16, ``llr_shift`` 13) on a mild two-tap channel at 30 dB, locked by a training symbol. Twice, ``presetn`` is held low for about two ``pclk`` cycles and released with ``apb_reset_release``, and a data symbol follows with three idle ``clk`` cycles before each bin, so that its first bin is accepted on the old copy and the copy of the reset values disables the context a few bins later. The context is then programmed and enabled again, and a training symbol is sent with a data symbol queued behind it. Twice more, a data symbol paced the same way has ``ENABLE`` written to 0 after its first bin and after its third, followed by an enable, a training symbol and a data symbol.
+     - Every LLR of each symbol in flight as demapped with the lock, since its first bin is issued before the disable. ``STATUS_LIVE`` and ``ENABLE`` read 0 after it, and the training and data symbols after it leave with the model's LLRs and lock the context again.
+   * - ``rejected_drift``
+     - 8,476
+     - 8,112
+     - Noise-free 64-QAM data on a static channel with taps of 1,000, 400 and 150 (phase 3/4 pi) at delays 0, 1 and 2, in units of Y. Context 0 has ``CONTEXT0`` = 0x000B10F3 (threshold 15, ``llr_mult`` 16, ``llr_shift`` 11) and context 1 is the same at threshold 0, and both receive the same bins. After a training symbol each, 24 data symbols at weight 3 and 24 at weight 15 with ``trunc_length`` 16 and ``stale_limit`` 0, then 20 at weight 3 with ``trunc_length`` 64, where context 2 joins at threshold 15 on an eight-tap channel.
+     - Every LLR, so the estimates of contexts 0 and 2 must hold through the updates of rejected bins. ``make_cases.py`` refuses the case unless every bin of contexts 0 and 1 is decided as sent and the estimate of contexts 0 and 2 ends each part within 12 LSB of its value after training.
+
+The interface leaves open whether the LLRs of a symbol in flight are zero when its context is disabled (Channel tracker interface, section "Configuration boundary"). ``disable_in_flight`` expects them all from the lock, which is what the block does under this timing. The copy of the reset values needs at least 2.5 ``pclk`` periods and four ``clk`` edges after the release (about 11 ``clk`` cycles), and the first bin is accepted within five. A design that took the copy before the first bin is issued would give 52 zero beats and fail the case while it still meets the interface, and the case would then have to mask those beats. A symbol with both zero and non-zero beats, as the 1.1 RTL gives, is neither of the two outcomes.
+
+Sign-off allows at most twelve runs, so the two cases are played after existing runs (``+test=apb_reset +then=disable_in_flight`` and ``+test=modulations +then=rejected_drift``), which then take 39,537 and 59,388 ``clk`` cycles. The ``latency`` run and its window of ``FIGURE update_latency`` are unchanged. The ten other runs print exactly what they printed before the testbench learnt ``apb_reset_release``, and so do ``apb_reset`` and ``modulations`` when run alone (logs compared but for the simulator's own lines).
+
+Each new case was run at d34ecfa on the RTL of ``rtl/`` and on that of release 1.1 (``git show f92ca70:rtl/FILE`` for every file, then ``patch -p1`` with ``eco/strict_threshold.patch`` of f92ca70), through copies of the design description whose files point at each RTL, with ``signoff run CONFIG --only design,bench``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 40 24
+
+   * - Run
+     - Release 1.1 RTL
+     - Release 1.2 RTL
+   * - ``+test=disable_in_flight``
+     - BENCH FAIL, first mismatch at cycle 2,294 (``expected.txt`` line 4, context 0, bin 3 with every LLR 0)
+     - BENCH PASS
+   * - ``+test=rejected_drift``
+     - BENCH FAIL, first mismatch at cycle 605 (line 49, context 1, bin 24)
+     - BENCH PASS
+   * - ``+test=apb_reset +then=disable_in_flight``
+     - BENCH FAIL in ``apb_reset`` itself (line 60)
+     - BENCH PASS
+   * - ``+test=modulations +then=rejected_drift``
+     - BENCH FAIL in ``modulations`` itself (line 108)
+     - BENCH PASS
+
+Every case of ``tests/cases`` fails on the 1.1 RTL, because the training estimate already differs in the rounding of the inverse transform. Four further runs on the 1.1 RTL show the faults themselves. With the testbench's limit of ten errors raised in a copy, ``disable_in_flight`` gives zero LLRs from bin 3 to bin 63 of the first symbol in flight, and the gate's assertion stops the run at the first bin of the training symbol that follows (``reliability_gate: uncharged bin 1 of context 0 opens a batch``, at 25,008 ns). Built with ``--no-assert``, as the netlists and the mutant runs are, the run zeroes bins 3 to 63 of both symbols in flight and stops on the watchdog at ``script.txt`` line 503, where the data symbol behind the second training symbol (``expected.txt`` line 158) never leaves. A case with only the two software disables of ``disable_in_flight`` (written in the build folder by a copy of its generator) fails the same way, at 24,886 ns with the assertion and at line 491 without it, and passes on the 1.2 RTL. In trials of that case, a disable written after bins 1 to 3 with three idle cycles before each bin reached the core within the first load batch and stopped the block, while one written after bins 1 to 3 of unpaced bins reached it after the fourth bin or later and left only zero LLRs, so the case paces its bins. Expected beats for ``rejected_drift`` written by the model with both inverse roundings half up differ from the committed ones in 406 of the 8,112 beats (198, 81 and 127 on contexts 0 to 2), and with them the 1.1 RTL passes the case and the 1.2 RTL fails at line 49. The case therefore fails on the 1.1 RTL by the rounding of the inverse transform alone.
+
+The function checks were run at d34ecfa with ``signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage``, and at 4ac9093 without ``lock`` for the figures before the cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bar
+     - 4ac9093
+     - d34ecfa
+   * - Bench runs passed
+     - 12 of 12
+     - 12 of 12
+     - 12 of 12
+   * - ``FIGURE symbol_cycles``
+     - at most 1,120 cycles
+     - 880
+     - 880
+   * - ``FIGURE update_latency``
+     - at most 420 cycles
+     - 357
+     - 357
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 19 of 20
+     - 19 of 20
+   * - Lines covered
+     - 90%
+     - 1,472 of 1,478 (99.6%)
+     - 1,472 of 1,478 (99.6%)
+   * - Branches covered
+     - 90%
+     - 471 of 475 (99.2%)
+     - 471 of 475 (99.2%)
+
+The survivors are the three of the section "Mutants", and the points left uncovered are those of the section "Coverage". The gatesim check has not been run with the new cases.
 
 Mutants
 -------
@@ -397,7 +494,7 @@ The gatesim check of sign-off runs the twelve runs on the synthesized and on the
 Model tests
 -----------
 
-``python3 -m pytest model/test_model.py`` runs the tests below, and ``python3 model/make_cases.py`` writes the case files again (``--release 1.1`` for those of release 1.1). The R1 error is the rms error of the stored estimate against the true channel over the 52 occupied bins, relative to the rms of the true channel. It is bounded from the 20th data symbol on, because a weight of 3 moves the estimate a quarter of the way in each symbol and the error after training alone can exceed the bound (-16.0 dB on one channel).
+``python3 -m pytest model/test_model.py`` runs the tests below on the model of release 1.2 unless a test names another release, and ``python3 model/make_cases.py`` writes the case files again (``--release 1.1`` for those of release 1.1). The R1 error is the rms error of the stored estimate against the true channel over the 52 occupied bins, relative to the rms of the true channel. It is bounded from the 20th data symbol on, because a weight of 3 moves the estimate a quarter of the way in each symbol and the error after training alone can exceed the bound (-16.0 dB on one channel).
 
 .. list-table::
    :header-rows: 1
@@ -407,7 +504,7 @@ Model tests
      - Result as run
    * - Inverse transform against ``numpy.fft.ifft``, 200 vectors with parts up to 16,000
      - 4 LSB
-     - 2.93 LSB worst
+     - 1.86 LSB worst
    * - Forward transform against ``numpy.fft.fft``, 200 vectors with parts up to 350
      - 12 LSB
      - 8.00 LSB worst
@@ -416,10 +513,10 @@ Model tests
      - exact
    * - R1, eight six-tap channels, 16-QAM at 30 dB, L = 16, weight 3, data symbols 20 to 48
      - below -20 dB (10%)
-     - -21.7 dB worst channel, -28.5 to -37.9 dB for the other seven
+     - -21.1 dB worst channel, -28.1 to -37.4 dB for the other seven
    * - R1 with zero-loaded null words, same channels
      - must exceed -20 dB
-     - -14.3 dB to -4.2 dB worst per channel, so every channel fails the bound
+     - -13.6 dB to -4.1 dB worst per channel, so every channel fails the bound
    * - Flat channel, noiseless, L = 16, bins 1, 26, 38 and 63 after training
      - within 0.1% of 1
      - exact (6,000 of 6,000)
@@ -434,7 +531,7 @@ Model tests
      - no drift
    * - Known channel, training at 15 dB, 40 data symbols at 33 dB, each modulation
      - below -25 dB and at least 6 dB below the error after training
-     - BPSK -29.2, QPSK -38.4, 16-QAM -39.6, 64-QAM -28.3 dB
+     - BPSK -26.5, QPSK -37.4, 16-QAM -39.7, 64-QAM -28.1 dB
    * - Flat channel, noiseless, decisions against the sent points, each modulation
      - every bin correct
      - passed
@@ -456,19 +553,37 @@ Model tests
    * - Case files against a fresh run of ``make_cases.py``, and each script replayed through the model
      - identical, every read matches
      - passed
+   * - Runs of ``design.json``
+     - at most twelve, and every case of ``tests/cases`` played by exactly one run, after ``+test`` or in ``+then``
+     - passed, 16 cases in 12 runs
    * - Release 1.1, flat channel, each modulation, thresholds 0, 1, 7 and 14, bins alternating between a weakest LLR at the threshold and one above it
-     - 1.1: bins at the threshold rejected (age 1), bins above it accepted (age 0). 1.0.1: every bin accepted. Reliability is the target in both.
+     - 1.1 and 1.2: bins at the threshold rejected (age 1), bins above it accepted (age 0). 1.0.1: every bin accepted. Reliability is the target in all three.
      - passed
    * - Release 1.1, threshold 15, ``llr_mult`` 63, eight QPSK data symbols on a channel turning by 0.04 rad against a still channel with other data
-     - 1.1: the same estimate after every symbol and every age 8. 1.0.1: the estimates part, and over half the bins are accepted.
+     - 1.1 and 1.2: the same estimate after every symbol and every age 8. 1.0.1: the estimates part, and over half the bins are accepted.
      - passed
    * - Release 1.1, threshold 0, ``llr_mult`` 0, flat channel, 16-QAM
-     - 1.1: every bin rejected (age 1), the estimate within 16 of its value after training. 1.0.1: every bin accepted.
+     - 1.1 and 1.2: every bin rejected (age 1), the estimate within 16 of its value after training. 1.0.1: every bin accepted.
      - passed
    * - Case files of release 1.1 against a fresh run of ``make_cases.py --release 1.1``, each script replayed through the 1.1 model, and the three new scripts through the 1.0.1 model
      - identical, every read matches, and the 1.0.1 model changes beats on every context of each new case
      - passed
+   * - Release 1.2, ``ENABLE`` written to 0 after bin 10 of a QPSK data symbol of a locked context, then training and data again
+     - 1.2: no zero LLR in the symbol, its update made, the context unlocked, and after the training locked again with no zero LLR in the data. 1.1: zero LLRs from bin 11 on, and the model refuses the last bin, whose update release 1.1 leaves undefined.
+     - passed
+   * - Release 1.2, ``apb_reset_release`` and a data symbol with ``wait 3`` before each bin
+     - the symbol on the old copy (no zero LLR, update made), then ``ENABLE`` 0 and the context unlocked. A ``wait 4`` after the release is refused.
+     - passed
+   * - Release 1.2, 200 64-QAM data symbols at threshold 15 (every bin rejected, age 200), noise-free static channels: the three-tap channel of ``rejected_drift`` with weight 3 and 15, a six-tap channel with weight 0 at ``trunc_length`` 16, and two eight-tap channels with weight 3 and 15 at ``trunc_length`` 64
+     - every estimate part within 12 LSB of its value after training. With both inverse roundings half up, as in release 1.1, the bound must be exceeded on every channel, and with the product's rounding alone half up on both eight-tap channels.
+     - 5, 6, 0, 6 and 9 LSB. Half up: 1,001, 1,773, 204, 454 and 767 LSB. Product alone: 231 and 202 LSB.
+   * - Release 1.2, the three-tap channel, contexts at threshold 15 and 0 on the same 150 noise-free 64-QAM data symbols, weight 3 and 15
+     - no wrong decision on either context. With the inverse rounding half up, wrong decisions at threshold 15 and none at threshold 0.
+     - none. Half up: 16 (weight 3) and 94 (weight 15) wrong decisions at threshold 15.
+   * - Case files of release 1.2 that are new in 1.2, replayed through the 1.1 model
+     - ``rejected_drift`` changes beats, and ``disable_in_flight`` is refused at the last bin of its first symbol in flight after at least 40 zero beats, while the 1.2 model gives no zero beat in the case
+     - passed
 
-Edge-copied null words also converge on most channels well below the bound (-30 dB to -41 dB after 48 symbols), while zero-loaded ones settle at the bias of the band edges. One channel (seed 8, a deep fade near bin 26) reaches only -24.4 dB after 48 symbols, which sets the margin of the bound.
+Edge-copied null words also converge on most channels well below the bound (-29 dB to -41 dB after 48 symbols), while zero-loaded ones settle at the bias of the band edges. One channel (seed 8, a deep fade near bin 26) reaches only -23.0 dB after 48 symbols, which sets the margin of the bound.
 
-Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, an APB reset that gives the core the reset values at once or leaves a later event unknown, a lock count that is one cycle longer, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design. A 1.1 model that accepts at the threshold fails nine of the ten tests of release 1.1 (all but the one of the setting itself), and one that accepts only above ``threshold`` + 1 fails the alternating bins and both case-file tests of release 1.1.
+Every test was seen to fail on a bad input: a sign error in either transform, an age compared with ``>`` instead of ``=``, a malformed symbol that sets no error, a core reset that keeps the lock, an APB reset that gives the core the reset values at once or leaves a later event unknown, a lock count that is one cycle longer, and a case file with one changed field. The zero-loaded null words fail the R1 bound by design. A 1.1 model that accepts at the threshold fails nine of the ten tests of release 1.1 (all but the one of the setting itself), and one that accepts only above ``threshold`` + 1 fails the alternating bins and both case-file tests of release 1.1. A 1.2 model that rounds the inverse transform half up fails the release setting, all five drift tests, both decision tests and the tests that use the case files, because ``make_cases.py`` then refuses ``rejected_drift`` (a wrong decision on context 0, bin 26). One that rounds only the inverse product half up fails the release setting, the two drift tests at ``trunc_length`` 64 and the same case-file tests, because context 0 of ``rejected_drift`` then ends 21 LSB from its training value at ``trunc_length`` 64. One that demaps with the live lock fails the release setting, both lock tests of release 1.2 and the case-file tests, because that model refuses the update of the first symbol in flight of ``disable_in_flight``.
