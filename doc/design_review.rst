@@ -183,3 +183,28 @@ The change of release 1.1 is listed in the same form. It is a metal-only change 
      - minor
      - A data bin is accepted only when its weakest used LLR is above ``threshold`` (Channel tracker specification, section "Gate", and Channel tracker interface, section "Configuration boundary"). The reset value stays 4.
      - Bench cases ``threshold_step`` (every modulation, bins at the threshold and one above it), ``threshold_15`` and ``threshold_0`` of ``tests/cases_1_1``, played in the ``latency`` run of release 1.1, each failing on the RTL of release 1.0.1 and passing on that of release 1.1, and the model tests of release 1.1 (Test plan, section "Release 1.1").
+
+Release 1.2
+-----------
+
+Two faults of release 1.1 on legal input are listed in the same form. Both are mended in the RTL, the specification and the model, and the block is laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 30 29
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E2
+     - A context locked by a training symbol takes an APB reset, or a write of 0 to its ``ENABLE`` bit, while a data symbol is in flight. The copy that disables the context clears the lock after the symbol's first bins, so its later bins load nothing, and the scheduler's record of the gate's open load batch outlives the symbol. The context's next training symbol matches that record, opens a batch it was not charged for, and the block stops at a later update with the input held.
+     - serious
+     - Every bin of a symbol is issued with the lock that its context had when the symbol's first bin was issued, for its loads, its LLRs and the gate's reliability access (Channel tracker specification, section "Update-pending flag and symbol slots").
+     - Bench case ``disable_in_flight`` (two APB resets and two software disables in mid-symbol, each followed by a training symbol and a data symbol), played in the ``apb_reset`` run, which fails on the RTL of release 1.1 and passes on that of release 1.2, and the model tests of the symbol lock (Test plan, section "Release 1.2").
+   * - E3
+     - A rejected bin loads the estimate that it was demapped with, but the inverse transform rounds its sum and product half up, and that bias goes round the loop in every data symbol. On a static three-tap channel at threshold 15 the estimate moves by about 5 LSB a symbol without bound, and the LLRs give wrong bits after a few dozen symbols.
+     - serious
+     - The inverse transform rounds its sum and its product half to even. The forward product and the smoothing keep their half-up rounding, which settles (Channel tracker specification, section "Transforms").
+     - Model tests of all-rejected symbols on five multipath channels with a bound of 12 LSB, which fail with either inverse rounding half up, and bench case ``rejected_drift``, played in the ``modulations`` run, which fails on the RTL of release 1.1 and passes on that of release 1.2 (Test plan, section "Release 1.2").
