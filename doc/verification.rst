@@ -380,7 +380,7 @@ Each new case was run at d34ecfa on the RTL of ``rtl/`` and on that of release 1
 
 Every case of ``tests/cases`` fails on the 1.1 RTL, because the training estimate already differs in the rounding of the inverse transform. Four further runs on the 1.1 RTL show the faults themselves. With the testbench's limit of ten errors raised in a copy, ``disable_in_flight`` gives zero LLRs from bin 3 to bin 63 of the first symbol in flight, and the gate's assertion stops the run at the first bin of the training symbol that follows (``reliability_gate: uncharged bin 1 of context 0 opens a batch``, at 25,008 ns). Built with ``--no-assert``, as the netlists and the mutant runs are, the run zeroes bins 3 to 63 of both symbols in flight and stops on the watchdog at ``script.txt`` line 503, where the data symbol behind the second training symbol (``expected.txt`` line 158) never leaves. A case with only the two software disables of ``disable_in_flight`` (written in the build folder by a copy of its generator) fails the same way, at 24,886 ns with the assertion and at line 491 without it, and passes on the 1.2 RTL. In trials of that case, a disable written after bins 1 to 3 with three idle cycles before each bin reached the core within the first load batch and stopped the block, while one written after bins 1 to 3 of unpaced bins reached it after the fourth bin or later and left only zero LLRs, so the case paces its bins. Expected beats for ``rejected_drift`` written by the model with both inverse roundings half up differ from the committed ones in 406 of the 8,112 beats (198, 81 and 127 on contexts 0 to 2), and with them the 1.1 RTL passes the case and the 1.2 RTL fails at line 49. The case therefore fails on the 1.1 RTL by the rounding of the inverse transform alone.
 
-A weakness remains on the same input with other tap phases. With the 400 tap at 7/4 pi and the 150 tap at 1/2 pi, a context at threshold 15 and ``trunc_length`` 16 decides outer 64-QAM points of bins 24 to 26 wrongly from the third data symbol on, 34 times in 150 symbols, with either rounding, while the context at threshold 0 decides every bin as sent (a run of the model outside the tests). The cause is the training estimate, not the loop. Truncated to 16 taps, the training symbol's estimate of bin 26 on that channel is 14% off (against 11% at the phases of ``rejected_drift`` and under 1% at ``trunc_length`` 64), and 64-QAM's outer points allow 1/7. A context at threshold 15 keeps that estimate and never corrects it, so the model tests and ``rejected_drift`` use phases at which the training estimate allows every decision.
+A weakness remains on the same input with other tap phases. With the 400 tap at 7/4 pi and the 150 tap at 1/2 pi, a context at threshold 15 and ``trunc_length`` 16 decides outer 64-QAM points of bins 25 and 26 wrongly from the fourth data symbol on, 34 times in 150 symbols, with either rounding, while the context at threshold 0 decides every bin as sent (a run of the model outside the tests). The cause is the training estimate, not the loop. Truncated to 16 taps, the training symbol's estimate of bin 26 on that channel is 14% off (against 11% at the phases of ``rejected_drift`` and under 1% at ``trunc_length`` 64), and 64-QAM's outer points allow 1/7. A context at threshold 15 keeps that estimate and never corrects it, so the model tests and ``rejected_drift`` use phases at which the training estimate allows every decision.
 
 The function checks were run at d34ecfa with ``signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage``, and at 4ac9093 without ``lock`` for the figures before the cases.
 
