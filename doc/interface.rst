@@ -1,7 +1,7 @@
 Channel tracker interface
 =========================
 
-The channel tracker (``channel_tracker``) receives frequency-domain bins from the FFT front end, sends max-log LLRs to the decoder and is programmed over APB. This document gives what is seen at the ports and in the registers. The arithmetic that produces every LLR and estimate is given in the specification (the plan, section "Arithmetic"), and the reference model in ``model/`` follows it bit for bit.
+The channel tracker (``channel_tracker``) receives frequency-domain bins from the FFT front end, sends simplified max-log LLRs to the decoder and is programmed over APB. This document gives what is seen at the ports and in the registers. The arithmetic that produces every LLR and estimate is given in the specification (the plan, section "Arithmetic"), and the reference model in ``model/`` follows it bit for bit.
 
 Clocks and resets
 -----------------
@@ -58,13 +58,13 @@ Bin input (AXI4-Stream slave, west edge)
 
 Every beat is one bin of one context. A context's symbol is the run of its beats up to and including the beat with ``bin_tlast``. Beats of different contexts may interleave in any way.
 
-A symbol is well formed when its bins are exactly the 52 occupied bins 1 to 26 and 38 to 63 in ascending order, each exactly once, and every beat has the training flag of its first beat. Any other symbol is malformed. A malformed symbol is still demapped bin by bin, but it never changes the estimate, and it sets the context's ``ERROR`` status bit when its last bin is accepted.
+A symbol is well formed when its bins are exactly the 52 occupied bins 1 to 26 and 38 to 63 in ascending order, each exactly once, and every beat has the training flag of its first beat. Any other symbol is malformed. A beat is a training bin when its own training flag is set, whatever the other beats of its symbol carry. A malformed symbol is still demapped bin by bin, but it never changes the estimate, and it sets the context's ``ERROR`` status bit when its last bin is accepted.
 
 Within a symbol, a bin is marked out of order when its index is not above every index accepted before it in that symbol, and marked unoccupied when its index is 0 or 27 to 37. A repeated bin is always out of order. Marked bins never read or write the reliability memory and are never loaded into the transform banks.
 
-``bin_tready`` is low while ``rst_n`` is asserted, until the first configuration copy after the core reset has arrived, while the symbol buffer queue of the beat's context is full, and while the beat is the first bin of a symbol whose context already holds two symbols that have not left the gate (see "Configuration boundary"). The last condition depends on the beat, so ``bin_tready`` may fall while ``bin_tvalid`` is high with the same beat waiting, as AXI4-Stream allows.
+``bin_tready`` is low while ``rst_n`` is asserted, until the first configuration copy after the core reset has arrived, while the symbol buffer queue of the beat's context is full (64 bins), and while the beat is the first bin of a symbol whose context already holds two symbols that have not left the gate (see "Configuration boundary"). Because ``bin_tready`` is a register, it is also low in every other cycle while any context holds a complete symbol that has not left the gate or 63 or more queued bins, and in two of every three cycles while a context's queue is full or holds two such symbols. A beat that its own context can take is then accepted within three cycles. These conditions depend on the beat, so ``bin_tready`` may fall while ``bin_tvalid`` is high with the same beat waiting, as AXI4-Stream allows.
 
-Bins of a disabled context are accepted and dropped. Whether a context is enabled is decided once for each symbol, when its first bin is accepted.
+Bins of a disabled context are accepted and dropped, and raise no status event. Whether a context is enabled is decided once for each symbol, when its first bin is accepted.
 
 LLR output (AXI4-Stream master, east edge)
 ------------------------------------------
@@ -99,7 +99,7 @@ LLR output (AXI4-Stream master, east edge)
 
 Every accepted data bin of an enabled context leaves as one beat, in the order of arrival within its context. Beats of different contexts leave in the turn order of the scheduler (see "Ordering and collisions"). Training bins and bins of disabled contexts produce no beat. A positive LLR means that the bit is more likely 1. LLRs lie in -15 to 15.
 
-The used LLRs for each modulation are LLR0 (BPSK), LLR0 and LLR1 (QPSK), LLR0 to LLR3 (16-QAM) and LLR0 to LLR5 (64-QAM), with the bit order of IEEE Std 802.11, clause 17: the first half of the bits comes from I and the second half from Q. Unused LLRs are zero. Every LLR of a beat is zero while its context is unlocked, and for a bin marked unoccupied.
+The used LLRs for each modulation are LLR0 (BPSK), LLR0 and LLR1 (QPSK), LLR0 to LLR3 (16-QAM) and LLR0 to LLR5 (64-QAM), with the bit order of IEEE Std 802.11, clause 17: the first half of the bits comes from I and the second half from Q. Unused LLRs are zero. Every LLR of a beat is zero for a bin marked unoccupied, and when its context was unlocked as the symbol's first bin was demapped. Every bin of a symbol is demapped with that lock, so a data symbol queued behind a training symbol leaves with the lock that the training update sets.
 
 APB4 (north edge)
 -----------------
@@ -146,7 +146,7 @@ APB4 (north edge)
    * - ``apb_pready``
      - out
      - 1
-     - High in the access phase of every transfer (no wait states), low in reset.
+     - High in the access phase of every transfer (no wait states), low in reset. A transfer whose setup phase starts at the first ``pclk`` edge after ``presetn`` rises gets one wait state.
    * - ``apb_pslverr``
      - out
      - 1
@@ -212,13 +212,13 @@ Every register is 32 bits wide. Unlisted bits read as zero and ignore writes.
      - [1:0] ``modulation``, [7:4] ``threshold``, [13:8] ``llr_mult``, [19:16] ``llr_shift``
      - RW
      - modulation 1, threshold 4, llr_mult 16, llr_shift 10
-     - Modulation 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM. A data bin is accepted when its weakest used LLR magnitude is at least ``threshold`` (release 1.0.1), or above ``threshold`` (release 1.1). LLR scaling as given in the specification.
+     - Modulation 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM. A data bin is accepted when its weakest used LLR magnitude is above ``threshold``. LLR scaling as given in the specification.
    * - 0x020
      - ``STATUS``
      - [3:0] ``error``, [7:4] ``stale``, [11:8] ``locked_event``
      - W1C
      - 0
-     - Sticky events for each context: a malformed symbol was accepted, a bin's age reached ``stale_limit``, a training update made the context locked. Writing 1 clears a bit.
+     - Sticky events for each context: a malformed symbol was accepted, a bin's age reached ``stale_limit``, a training update finished, whether or not the context was already locked. Writing 1 clears a bit.
    * - 0x024
      - ``STATUS_LIVE``
      - [3:0] ``locked``
@@ -226,7 +226,7 @@ Every register is 32 bits wide. Unlisted bits read as zero and ignore writes.
      - 0
      - The context is locked, as of the last status transfer from the core.
 
-Register writes take effect in the core through the configuration copy described below. ``STATUS`` and ``STATUS_LIVE`` follow the core through the status loop. An event in the core shows in ``STATUS`` within 16 ``pclk`` cycles. A write of 1 to a ``STATUS`` bit in the same cycle as a new event for that bit leaves the bit set.
+Register writes take effect in the core through the configuration copy described below. ``STATUS`` and ``STATUS_LIVE`` follow the core through the status loop. An event in the core shows in ``STATUS``, and a change of lock in ``STATUS_LIVE``, within 16 ``pclk`` cycles. A write of 1 to a ``STATUS`` bit in the same cycle as a new event for that bit leaves the bit set.
 
 Configuration boundary
 ----------------------
@@ -235,9 +235,11 @@ Each context's settings (its enable, ``CONTEXTc`` and the ``UPDATE`` fields) are
 
 A register write reaches the core's copy within 12 ``clk`` cycles plus 4 ``pclk`` cycles after its access phase, and never before the access phase. A symbol whose first bin is accepted in between may use either value of each changed field, but never a mix within one field. Software that needs a given symbol to use new settings writes them before that symbol's first bin is sent.
 
-A data symbol updates the estimate only when its context was locked and it is well formed. A training symbol updates the estimate when it is well formed. A context becomes locked when the estimate writes of a training update have finished, and unlocked by a core reset or while the core's copy shows it disabled. The lock and its ``locked_event`` come exactly 341 cycles after the training symbol's last bin is accepted when no other context is active, the context's previous update has finished and ``llr_tready`` is held high, and never sooner. Disabling a context while one of its symbols is queued or in flight is not supported: whether that symbol's LLRs are zero is then not defined.
+A data symbol updates the estimate only when its context was locked as its first bin was demapped and it is well formed. A training symbol updates the estimate when it is well formed. A context becomes locked when the estimate writes of a training update have finished, and unlocked by a core reset or while the core's copy shows it disabled. The lock and its ``locked_event`` come no sooner after the training symbol's last bin than the figure given in "Figures at the ports".
 
-The reliability gate accepts or rejects each unmarked data bin of a locked context. An accepted bin gives the update its decision-directed LS value, and a rejected bin gives the estimate word that it was demapped with. In release 1.0.1 a bin is accepted when its weakest used LLR magnitude is at least ``threshold``. In release 1.1 it must be above ``threshold``, so threshold 15 rejects every data bin and the context follows the channel on its training symbols alone, and threshold 0 rejects a bin whose weakest used LLR is zero. The reset value of ``threshold`` is 4 in both releases, and the reliability and age words, training bins and every other field behave the same (Channel tracker specification, section "Gate").
+The lock with which a symbol's first bin is demapped holds for every bin of the symbol (see "LLR output"). It also decides the gate's access to the reliability words and whether the symbol updates the estimate. A disable or an APB reset after the first bin therefore changes neither the LLRs nor the update of the symbol in flight, and a symbol that was locked still updates the estimate. Whether the LLRs of a symbol that is queued or in flight when its context is disabled are zero is not defined, because it depends on whether the disable reaches the core before the symbol's first bin is demapped. Either way the whole symbol is demapped with one lock.
+
+The reliability gate accepts or rejects each unmarked data bin of a symbol demapped with its context locked. An accepted bin gives the update its decision-directed LS value, and a rejected bin gives the estimate word that it was demapped with. A bin is accepted when its weakest used LLR magnitude is above ``threshold``, so threshold 15 rejects every data bin and the context follows the channel on its training symbols alone, and threshold 0 rejects a bin whose weakest used LLR is zero (Channel tracker specification, section "Gate").
 
 Ordering and collisions
 -----------------------
@@ -273,15 +275,37 @@ Resets
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - Empties the symbol buffer queues and the pipelines, clears every context's update-pending flag and lock, and drops the LLR beat that was waiting. ``bin_tready`` and ``llr_tvalid`` are low from the assertion until the first configuration copy after the release has arrived. The registers keep their values, and the core requests a fresh copy of them when its reset ends. The estimate and reliability memories keep their contents, which are not used again before a training update rewrites them.
+     - Empties the symbol buffer queues and the pipelines, clears every context's update-pending flag and lock, drops the LLR beat that was waiting, and drops the status events that no status transfer has taken. ``bin_tready`` and ``llr_tvalid`` are low from the assertion until the first configuration copy after the release has arrived, and ``bin_tready`` rises one ``clk`` cycle after it. The first copy arrives within 12 ``clk`` cycles plus 4 ``pclk`` cycles after ``rst_n`` rises, while ``presetn`` is high. The registers keep their values, and the core requests a fresh copy of them when its reset ends. The estimate and reliability memories keep their contents, which are not used again before a training update rewrites them.
    * - ``presetn`` alone
-     - Returns every register to its reset value, so every context is disabled, and clears ``STATUS`` and ``STATUS_LIVE``. The core keeps running with its copy, then takes the reset values in a copy sent after the release. Symbols already accepted keep their settings.
+     - Returns every register to its reset value, so every context is disabled, and clears ``STATUS`` and ``STATUS_LIVE``. The core keeps running with its copy, then takes the reset values in a copy that arrives within 12 ``clk`` cycles plus 8 ``pclk`` cycles after ``presetn`` rises. Symbols already accepted keep their settings, and a symbol whose first bin has been demapped keeps its lock (see "Configuration boundary").
    * - Both
      - Both of the above. The core starts when both resets have ended and a copy has arrived.
 
-The first transfer after a reset ends is served normally: an APB access phase in the first ``pclk`` cycle after the synchronized release, and a bin offered in the first ``clk`` cycle in which ``bin_tready`` is high.
+The first transfer after a reset ends is served normally: an APB transfer whose setup phase starts at the second ``pclk`` edge after ``presetn`` rises or later (an earlier one gets one wait state), and a bin offered in the first ``clk`` cycle in which ``bin_tready`` is high.
 
 Figures at the ports
 --------------------
 
-The update latency of one context without contention (from the acceptance of a symbol's last bin to the first LLR beat of that context's next symbol, already waiting) is at most 420 cycles. When no other context is active, the context's previous update has finished and ``llr_tready`` is held high, it is exactly 357 cycles after a training symbol and 348 cycles after a data symbol that updates the estimate. Four contexts of well-formed symbols are sustained in 1,120 cycles per four-context symbol. The bench measures both (``FIGURE update_latency`` and ``FIGURE symbol_cycles``).
+The update latency of one context without contention (from the acceptance of a symbol's last bin to the first LLR beat of that context's next symbol, already waiting) is at most 420 cycles. The figures of this section are counted in ``clk`` rising edges, from the edge that accepts the last bin to the edge that transfers the first LLR beat, or to the edge that sets the lock. When no other context is active, the context's previous update has finished and ``llr_tready`` is held high, the figures below are exact. The block is built with two butterfly units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the last bin of
+     - Event
+     - Two butterfly units
+     - Three butterfly units
+   * - a training symbol
+     - first LLR beat of the next symbol
+     - 357 cycles
+     - 315 cycles
+   * - a data symbol that updates the estimate
+     - first LLR beat of the next symbol
+     - 348 cycles
+     - 305 cycles
+   * - a training symbol
+     - lock and ``locked_event``
+     - 341 cycles
+     - 299 cycles
+
+Four contexts of well-formed symbols are sustained in 1,120 cycles per four-context symbol when no context sends more than four symbols in a row. A context's symbols wait on its own update, so longer runs of one context take longer. The bench measures the latency and the sustained rate (``FIGURE update_latency`` and ``FIGURE symbol_cycles``).
