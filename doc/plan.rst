@@ -1,7 +1,7 @@
 Channel tracker specification
 =============================
 
-The channel tracker keeps the channel estimate of four OFDM contexts (two antennas on two 10 MHz channels) of the V2X modem. Every occupied bin is equalized against its context's stored estimate and sent to the decoder as max-log LLRs. Decisions that pass a reliability gate, or the known training values, form a least-squares (LS) estimate of each bin. After a symbol's last bin, the transform engine takes that estimate to the delay domain, zeroes the taps at or beyond the programmed truncation length and transforms it back, and the update unit smooths the result into the stored estimate. The next symbol of that context is demapped with the new estimate, so the update closes a decision-feedback loop within the 8 us symbol (1,120 cycles at 140 MHz).
+The channel tracker keeps the channel estimate of four OFDM contexts (two antennas on two 10 MHz channels) of the V2X modem. Every occupied bin is equalized against its context's stored estimate and sent to the decoder as simplified max-log LLRs. Decisions that pass a reliability gate, or the known training values, form a least-squares (LS) estimate of each bin. After a symbol's last bin, the transform engine takes that estimate to the delay domain, zeroes the taps at or beyond the programmed truncation length and transforms it back, and the update unit smooths the result into the stored estimate. The next symbol of that context is demapped with the new estimate, so the update closes a decision-feedback loop within the 8 us symbol (1,120 cycles at 140 MHz).
 
 The block is one flat level on IHP SG13G2, built from the approved cell list. The ports and registers are given in the interface document (Channel tracker interface). This document gives the units, the arithmetic, the memories, the cycle budget, the clocks and the floorplan.
 
@@ -22,7 +22,7 @@ Units
      - picks the next bin of a context that may issue, reads the symbol buffer, sets the update-pending flag, requests the context's job
    * - Soft demapper
      - ``soft_demapper``
-     - reads the estimate, forms the equalizer products and the max-log LLRs, scales and saturates them
+     - reads the estimate, forms the equalizer products and the simplified max-log LLRs, scales and saturates them
    * - Reliability gate
      - ``reliability_gate``
      - hard decision, weakest LLR against the threshold, LS estimate, reliability and age, load batches
@@ -68,26 +68,25 @@ Demapper
    s  = sat12(L >>> llr_shift)
    LLR = clamp((s * llr_mult) >>> 4, -15, 15)
 
-Unused LLRs are zero. G is round(4096 g), where g is the grid unit of the constellation (1/sqrt(10) and 1/sqrt(42)), so that T is the decision threshold 2g scaled by the channel power. The LLRs are those of max-log demapping scaled by the channel power, so no division is needed.
+Unused LLRs are zero. G is round(4096 g), where g is the grid unit of the constellation (1/sqrt(10) and 1/sqrt(42)), so that T is the decision threshold 2g scaled by the channel power. The LLRs are the simplified, piecewise-linear form of max-log demapping, scaled by the channel power: equal to max-log within two grid units of each bit's decision boundary, with the same sign and no larger magnitude beyond it. They are scaled by the channel power rather than divided by it, so no division is needed.
 
 Gate
 ~~~~
 
-The hard decision of a used bit is 1 when its LLR is zero or above. The decided point (dI, dQ) follows the Gray mapping of IEEE Std 802.11, clause 17: for 16-QAM, bits 00, 01, 11, 10 give -3, -1, 1, 3; for 64-QAM, bits 000, 001, 011, 010, 110, 111, 101, 100 give -7 to 7 in steps of 2; BPSK gives dI = 2b0 - 1 and dQ = 0, and QPSK dI = 2b0 - 1, dQ = 2b1 - 1. The weakest LLR is the smallest magnitude among the used LLRs. Release 1.0.1 accepts a data bin when its weakest LLR is at least ``threshold``, and release 1.1 only when it is above ``threshold``.
+The hard decision of a used bit is 1 when its LLR is zero or above. The decided point (dI, dQ) follows the Gray mapping of IEEE Std 802.11, clause 17: for 16-QAM, bits 00, 01, 11, 10 give -3, -1, 1, 3; for 64-QAM, bits 000, 001, 011, 010, 110, 111, 101, 100 give -7 to 7 in steps of 2; BPSK gives dI = 2b0 - 1 and dQ = 0, and QPSK dI = 2b0 - 1, dQ = 2b1 - 1. The weakest LLR is the smallest magnitude among the used LLRs. A data bin is accepted only when its weakest LLR is above ``threshold``.
 
 .. code-block:: text
 
-   accepted, release 1.0.1    weakest >= threshold
-   accepted, release 1.1      weakest >  threshold
+   accepted   weakest > threshold
 
    training   H = +4Y or -4Y, by the bin's L-LTF value
    accepted   c = Y * conj(d)                    (cr = Yr*dI + Yq*dQ, ci = Yq*dI - Yr*dQ)
               H = sat16((c * R) >>> 8)           R = floor(1024 / (g * |d|^2) + 0.5)
    rejected   H = the estimate that the demapper read
 
-R takes one of 14 values, selected by modulation and |d|^2 (BPSK 1024, QPSK 724, and for 16-QAM and 64-QAM the values of the formula). The reliability word holds the weakest LLR magnitude in [3:0] and the age in [11:4]. A training bin writes 15 and age 0. A data bin of a locked context reads the word, writes its weakest magnitude, and sets the age to 0 when accepted, else to the old age plus one, held at 255. When the written age equals a non-zero ``stale_limit``, the context's stale event is raised. Marked bins, unlocked contexts and disabled contexts never access the word.
+R takes one of 14 values, selected by modulation and |d|^2 (BPSK 1024, QPSK 724, and for 16-QAM and 64-QAM the values of the formula). The reliability word holds the weakest LLR magnitude in [3:0] and the age in [11:4]. A training bin writes 15 and age 0. A data bin of a locked context reads the word, writes its weakest magnitude, and sets the age to 0 when accepted, else to the old age plus one, held at 255. When the written age equals a non-zero ``stale_limit``, the context's stale event is raised. Marked bins and the data bins of unlocked contexts never access the word. An unmarked training bin writes it, locked or not, and whether or not its symbol ends well formed. A bin is locked or not with its symbol (section "Update-pending flag and symbol slots").
 
-In release 1.1, threshold 15 rejects every data bin, because no LLR exceeds 15, and threshold 0 rejects a bin with a zero LLR among its used ones. A data symbol of a context at threshold 15 still updates. Its LS values are the words that the demapper read, so the new estimate does not depend on the received data, and only the rounding of the transforms and of the smoothing moves it, as with ``llr_mult`` 0 in release 1.0.1. The context follows the channel at its training symbols alone, and the age of every bin grows by one in each data symbol.
+Threshold 15 rejects every data bin, because no LLR exceeds 15, and threshold 0 rejects a bin with a zero LLR among its used ones. A data symbol of a context at threshold 15 still updates. Its LS values are the words that the demapper read, so the new estimate does not depend on the received data, and the symbol keeps the estimate up to the rounding of the transforms, which does not accumulate from symbol to symbol (section "Transforms"). The context follows the channel on its training symbols alone, and the age of every bin grows by one in each data symbol.
 
 Transforms
 ~~~~~~~~~~
@@ -99,15 +98,15 @@ Both transforms are radix-2 in place over the 64 words of the context's region, 
    twiddle    C(m) = floor(4096 cos(2 pi m / 64) + 0.5), S(m) = floor(4096 sin(2 pi m / 64) + 0.5), m = 0 to 31
    inverse    stage s = 0 to 5, D = 32 >> s, pairs i with bit (5 - s) of i clear,
               m = (i mod D) << s, W = C + jS
-              sum  = (u + v + 1) >>> 1
-              diff = sat16(((u - v) * W + 2^12) >>> 13)
+              sum  = round_even((u + v) / 2)
+              diff = sat16(round_even((u - v) * W / 2^13))
    forward    stage s = 0 to 5, D = 1 << s, pairs i with bit s of i clear,
               m = (bitrev6(i) mod (32 >> s)) << s, W = C - jS
               sum  = sat16(u + v)
               diff = sat16(((u - v) * W + 2^11) >>> 12)
    truncation the forward stage 0 reads location a as zero when bitrev6(a) >= trunc_length
 
-The complex product (u - v) * W is formed exactly before the rounding shift. The inverse transform takes natural order to the delay domain in bit-reversed order and divides by 64. The forward transform takes bit-reversed order back to natural order. The twiddle is 14 bits and the difference 17 bits.
+``round_even`` rounds to the nearest integer, with ties to even. The complex product (u - v) * W is formed exactly before it is rounded. The inverse transform rounds half to even because a rejected bin, whose LS value is its own estimate, would otherwise take the bias of half-up rounding round the loop in every data symbol, and its estimate would drift without bound. The roundings of the forward product and of the smoothing settle. The inverse transform takes natural order to the delay domain in bit-reversed order and divides by 64. The forward transform takes bit-reversed order back to natural order. The twiddle is 14 bits and the difference 17 bits.
 
 Loads and null bins
 ~~~~~~~~~~~~~~~~~~~
@@ -176,7 +175,9 @@ Location *a* of a context lies in bank {a[1] xor a[2] xor a[3] xor a[4] xor a[5]
 Update-pending flag and symbol slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The bin input keeps, for each context, up to two symbol slots: the symbol's settings snapshot, whether it is training, whether it is closed (its last bin has arrived), whether it is well formed, and its count of queued bins. The scheduler issues only bins of the oldest slot, so it knows in the issuing cycle whether a bin is its symbol's last one. In that cycle it sets the context's update-pending flag when the symbol will update. The flag is cleared by the last estimate write of the update, or by the core reset. Bins of a context are issued only while its flag is clear and no hold is running. After any last bin, updating or not, a hold keeps the context from issuing until the gate has finished with that bin, and the slot is then freed. The read side derives the out-of-order and unoccupied marks again from the bins as it reads them, since the buffer word has no room for them.
+The bin input keeps, for each context, up to two symbol slots: the symbol's settings snapshot, whether it is training, whether it is closed (its last bin has arrived), whether it is well formed, and its count of queued bins. The scheduler issues only bins of the oldest slot, so it knows in the issuing cycle whether a bin is its symbol's last one. In that cycle it sets the context's update-pending flag when the symbol will update, that is when it is well formed and either training or locked. The flag is cleared by the last estimate write of the update, or by the core reset. Bins of a context are issued only while its flag is clear and no hold is running. After any last bin, updating or not, a hold keeps the context from issuing until the gate has finished with that bin, and the slot is then freed. The read side derives the out-of-order and unoccupied marks again from the bins as it reads them, since the buffer word has no room for them.
+
+Each context has a lock, which the last estimate write of a training update sets, the core reset clears, and which stays clear while the core's copy shows the context disabled. The scheduler issues every bin of a symbol with the lock that its context had when the symbol's first bin was issued (``symbol_locked``). The lock travels in the bin's tag and decides the symbol's loads, the estimate read and the zeroing of the LLRs in the demapper, and the gate's access to the reliability word. A disable or an APB reset in mid-symbol therefore changes neither the loads nor the LLRs of the symbol in flight, and a symbol that was locked still updates. Between symbols ``symbol_locked`` follows the lock, so a symbol queued behind a training symbol is issued with the lock that the training update sets.
 
 Cycle budget
 ------------
@@ -381,3 +382,6 @@ The RTL is frozen at commit eac66db. A later change needs a reason from a report
    * - 0402844
      - The input stage's ready decision takes the tests of the queue count after the edge (equal to 64, below 63) from the count before it, one test for each step of -1, 0 and +1, and selects by the step. The count register and its update are unchanged.
      - After global route at 1883c9d the slowest path to ``bin_tready`` ran through 36 cells from ``u_bin_input.beat_context[1]`` and missed by 0.541 ns at ``slow_1p08V_125C``; the same endpoint was the last miss of the empty-build run of 51d18a5. The decision tested the sum of the count and the step, so the beat's context select, the step, the sum and the compares lay in series. ``make proofs`` proves the new input stage equal to that of 93d0932 (registers, outputs and next-state functions, by induction in Yosys), and fails on a copy with one test moved.
+   * - 4ac9093
+     - The gate accepts a data bin only when its weakest used LLR is above ``threshold``. The inverse transform rounds its sum and its product half to even. The scheduler issues every bin of a symbol with the lock of its first bin.
+     - The strict threshold of release 1.1, until then a metal-only change on the database of release 1.0.1, is brought into the RTL. With half-up rounding in the inverse transform the estimate of a rejected bin drifted without bound. A disable in mid-symbol left the gate's load-batch record stale, which stopped that context's update.
