@@ -177,7 +177,7 @@ Update-pending flag and symbol slots
 
 The bin input keeps, for each context, up to two symbol slots: the symbol's settings snapshot, whether it is training, whether it is closed (its last bin has arrived), whether it is well formed, and its count of queued bins. The scheduler issues only bins of the oldest slot, so it knows in the issuing cycle whether a bin is its symbol's last one. In that cycle it sets the context's update-pending flag when the symbol will update, that is when it is well formed and either training or locked. The flag is cleared by the last estimate write of the update, or by the core reset. Bins of a context are issued only while its flag is clear and no hold is running. After any last bin, updating or not, a hold keeps the context from issuing until the gate has finished with that bin, and the slot is then freed. The read side derives the out-of-order and unoccupied marks again from the bins as it reads them, since the buffer word has no room for them.
 
-Each context has a lock, which the last estimate write of a training update sets, the core reset clears, and which stays clear while the core's copy shows the context disabled. The scheduler issues every bin of a symbol with the lock that its context had when the symbol's first bin was issued (``symbol_locked``). The lock travels in the bin's tag and decides the symbol's loads, the estimate read and the zeroing of the LLRs in the demapper, and the gate's access to the reliability word. A disable or an APB reset in mid-symbol therefore changes neither the loads nor the LLRs of the symbol in flight, and a symbol that was locked still updates. Between symbols ``symbol_locked`` follows the lock, so a symbol queued behind a training symbol is issued with the lock that the training update sets.
+Each context has a lock. The last estimate write of a training update sets it, the core reset clears it, and it stays clear while the core's copy shows the context disabled. The scheduler issues every bin of a symbol with the lock that its context had when the symbol's first bin was issued (``symbol_locked``). The lock travels in the bin's tag and decides the symbol's loads, the estimate read and the zeroing of the LLRs in the demapper, and the gate's access to the reliability word. A disable or an APB reset in mid-symbol therefore changes neither the loads nor the LLRs of the symbol in flight, and a symbol that was locked still updates. Between symbols ``symbol_locked`` follows the lock, so a symbol queued behind a training symbol is issued with the lock that the training update sets.
 
 Cycle budget
 ------------
