@@ -38,26 +38,22 @@ Where the specification leaves a choice, the model reads it as below. A bench ru
      - Reading in the model
    * - Hard decision and weakest LLR
      - Both use the final LLRs after ``llr_shift``, ``llr_mult`` and the clamp to -15 to 15. With ``llr_mult`` 0 every used bit decides 1 and the weakest magnitude is 0.
-   * - Training bins and the reliability memory
-     - An unmarked training bin of an enabled context writes reliability 15 and age 0, locked or not, and whether or not its symbol ends well formed. The rule that unlocked contexts never access the word is read as a rule for data bins.
    * - Data bins of malformed symbols
      - Unmarked data bins of a locked context read and write their reliability word, and may raise ``STALE``, even when the symbol turns out malformed.
-   * - Training flag of a single beat
-     - Each beat is handled by its own flag. A beat with the flag set produces no LLR beat, and a beat with it clear produces one, whatever the first beat of the symbol carried. The symbol is malformed in either case.
    * - ``locked_event``
-     - The specification does not say whether a training update of a context that is already locked raises the event again. The model tracks both readings, and a ``STATUS`` read masks every ``locked_event`` bit on which they differ.
+     - Every training update raises the event, locked or not (Channel tracker interface, section "Registers"). The model still tracks the reading in which only a first lock raises it, and a ``STATUS`` read masks every ``locked_event`` bit on which the two differ.
    * - Lock after a disable
-     - The lock is cleared when the core copy shows the context disabled, and a later enable does not restore it. The context needs a well-formed training symbol to lock again. An APB reset acts as a disable of every context once the first copy after its release has arrived.
+     - The lock is cleared when the core copy shows the context disabled, and a later enable does not restore it. The context needs a well-formed training symbol to lock again. An APB reset acts as a disable of every context once the first copy after its release has arrived. A symbol takes the lock that its context has when its first bin is accepted, where the interface takes it when the first bin is demapped. The two differ only for a symbol that is queued when its context is disabled, whose LLRs the interface leaves open.
    * - Settings during an APB reset
      - The core keeps its copy while ``presetn`` is asserted, so a symbol whose first bin is accepted then takes the settings written before the reset. Every symbol accepted during the reset must have passed its update before the release, because the copy that follows disables every context.
    * - Symbols of a disabled context
-     - Every bin is dropped, including the bins that follow an enable written in the middle of that symbol. The runs send no malformed symbol to a disabled context, because the specification does not say whether it sets ``ERROR``.
+     - Every bin is dropped, including the bins that follow an enable written in the middle of that symbol.
    * - Core reset
      - Every open symbol is discarded, the next beat of each context starts a new symbol, and every context is unlocked. The estimate, region and reliability contents are not used again before a well-formed training symbol rewrites them.
    * - Status near a reset
      - After either reset every ``STATUS`` bit is unknown until it is cleared by a write of 1, because an event raised before the assertion may be lost or delivered after the release. An event raised after the assertion is kept in the core until a status transfer takes it, so it makes its bit known and set. Reads mask unknown bits.
    * - Time of a training lock
-     - The model raises ``locked_event`` when the training symbol's last bin arrives. It also counts the 341 cycles before the lock can come (Channel tracker interface, section "Configuration boundary") through ``wait`` commands alone. An APB reset started within that count, with nothing but ``wait`` since the last bin, meets the lock after its assertion, so the bit is known and set after the release. Any other command ends the count. A probe in a copy of the bench found the 91 training locks of the twelve runs 341 to 1,594 cycles after their last bin.
+     - The model raises ``locked_event`` when the training symbol's last bin arrives. It also counts the 341 cycles before the lock can come (Channel tracker interface, section "Figures at the ports") through ``wait`` commands alone. An APB reset started within that count, with nothing but ``wait`` since the last bin, meets the lock after its assertion, so the bit is known and set after the release. Any other command ends the count. A probe in a copy of the bench found the 91 training locks of the twelve runs 341 to 1,594 cycles after their last bin.
    * - Null words of a training symbol
      - The fill uses the loaded LS values of bins 1, 26, 38 and 63 (that is, 4Y with the L-LTF sign).
    * - Rejected bins
