@@ -91,7 +91,14 @@ if {![info exists ::env(DETAILED_ROUTE_FROM)]} {
   repair_timing -setup -repair_tns 0 -verbose
   repair_timing -hold -hold_margin 0.03 -verbose
   detailed_placement
-  global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
+
+  # The incremental route can end with overflow where the full route found none
+  # (GRT-0116, 201 tracks in one gcell beside u_bank3's clock pin at 4ac9093), so
+  # every net is then routed again.
+  if {[catch {global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt} message]} {
+    puts "incremental global route failed ($message), routing every net again"
+    global_route -congestion_report_file $build/route/congestion_full.rpt -verbose
+  }
   estimate_parasitics -global_routing
 
   # antennas
