@@ -80,6 +80,10 @@ if {![info exists ::env(DETAILED_ROUTE_FROM)]} {
   puts "global route, before repair: $before_repair"
 
   # timing repair on routed parasitics
+  # Hold is left to the ECO rounds, which repair it on extracted parasitics. The
+  # global route's clock wires read up to 0.9 ns of skew between the gated and
+  # the register trees at the fast corner, where the tree stage met hold, and repairing
+  # that took an hour and 900 rounds at 4ac9093.
   # The chains of the first pass are kept here. Removing them cost 0.5 ns that
   # a second pass did not win back, and once stopped the repair at DRT-9419.
   # Slews are repaired to 1.0 ns as at placement, since the SDC gives back the
@@ -89,7 +93,6 @@ if {![info exists ::env(DETAILED_ROUTE_FROM)]} {
   set_max_transition 1.0 [current_design]
   repair_design
   repair_timing -setup -repair_tns 0 -verbose
-  repair_timing -hold -hold_margin 0.03 -verbose
   detailed_placement
 
   # The incremental route can end with overflow where the full route found none
