@@ -293,6 +293,93 @@ if {"slow" in $corners} {
 
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 
+  # launch skew
+  # A register that launches many misses can hang on a late leaf of the tree.
+  # At 4ac9093 load_credit_return[1] took its clock 0.42 ns after the input-stage
+  # registers that it feeds, and sizing left every one of those paths short. In
+  # the second round (a setup margin above 0) a register that starts three
+  # misses or more moves to the nearest leaf net of its own tree, within
+  # 150 um, whose registers take the clock at least 0.2 ns earlier, if the
+  # paths into it keep 0.05 ns after that gain. Hold at its outputs is
+  # repaired below.
+  if {$setup_margin > 0} {
+    set launches [dict create]
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 300 -endpoint_path_count 1] {
+      set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        dict incr launches [[$iterm getInst] getName]
+      }
+    }
+    sta::find_timing_cmd 1
+    set leaves {}
+    foreach net [$block getNets] {
+      if {![regexp {^clknet_leaf_\d+_(.+)$} [$net getName] -> tree]} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      set sink ""
+      foreach pin [$net getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK"} {
+          set sink [[$pin getInst] getName]/CLK
+          break
+        }
+      }
+      if {$driver eq "NULL" || $sink eq "" || [catch {clock_arrival $sink slow 0} arrival]} {
+        continue
+      }
+      lappend leaves [list $net $tree {*}[[$driver getInst] getLocation] $arrival]
+    }
+    set moved_launches 0
+    dict for {name count} $launches {
+      set inst [$block findInst $name]
+      if {$count < 3 || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      set own_net [$clock_pin getNet]
+      if {![regexp {^clknet_leaf_\d+_(.+)$} [$own_net getName] -> own_tree]} {
+        continue
+      }
+      set own_arrival [clock_arrival $name/CLK slow 0]
+      lassign [$inst getLocation] x y
+      set best ""
+      set best_distance 0
+      foreach leaf $leaves {
+        lassign $leaf net tree leaf_x leaf_y arrival
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        if {$tree ne $own_tree || $net eq $own_net || $distance > 150 || $arrival > $own_arrival - 0.2} {
+          continue
+        }
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts [format "launch skew: %s starts %d misses at %.3f ns, no earlier leaf within 150 um" $name $count $own_arrival]
+        continue
+      }
+      lassign $best net tree leaf_x leaf_y arrival
+      set gain [expr {$own_arrival - $arrival}]
+      set incoming [find_timing_paths -path_delay max -corner slow -to [concat [get_pins $name/D] [get_pins $name/SCD]] -group_path_count 1]
+      set incoming_slack [expr {[llength $incoming] ? [get_property [lindex $incoming 0] slack] : 1e9}]
+      if {$incoming_slack < $gain + 0.05} {
+        puts [format "launch skew: %s keeps its clock, its inputs have %.3f ns for a gain of %.3f ns" $name $incoming_slack $gain]
+        continue
+      }
+      $clock_pin disconnect
+      $clock_pin connect $net
+      puts [format "launch skew: %s starts %d misses, moved from %s (%.3f ns) to %s (%.3f ns), %.0f um away" \
+        $name $count [$own_net getName] $own_arrival [$net getName] $arrival $best_distance]
+      incr moved_launches
+      sta::find_timing_cmd 1
+    }
+    puts "launch skew: $moved_launches registers moved"
+    if {$moved_launches} {
+      repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+    }
+  }
+
   # useful skew
   # The misses left after sizing are paths of drive-1 logic that sizing can't
   # shorten. A flop whose setup slack is under the margin and above -0.15 ns,
