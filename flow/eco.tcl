@@ -295,21 +295,14 @@ if {"slow" in $corners} {
 
   # launch skew
   # A register that launches many misses can hang on a late leaf of the tree.
-  # At 4ac9093 load_credit_return[1] took its clock 0.42 ns after the input-stage
-  # registers that it feeds, and sizing left every one of those paths short. In
-  # the second round (a setup margin above 0) a register that starts three
-  # misses or more moves to the nearest leaf net of its own tree, within
-  # 150 um, whose registers take the clock at least 0.2 ns earlier, if the
-  # paths into it keep 0.05 ns after that gain. Hold at its outputs is
-  # repaired below.
+  # At 4ac9093 load_credit_return[1] and a register beside it took their clock
+  # 0.42 ns after the input-stage registers that they feed, and sizing left every
+  # one of those paths short. In the second round (a setup margin above 0) a
+  # register that starts three misses or more moves to the nearest leaf net of
+  # its own tree, within 150 um, whose registers take the clock at least 0.2 ns
+  # earlier, if the paths into it keep 0.05 ns after that gain. Hold at its
+  # outputs is repaired below.
   if {$setup_margin > 0} {
-    set launches [dict create]
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 300 -endpoint_path_count 1] {
-      set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
-      if {$iterm ne "NULL" && $iterm ne ""} {
-        dict incr launches [[$iterm getInst] getName]
-      }
-    }
     sta::find_timing_cmd 1
     set leaves {}
     foreach net [$block getNets] {
@@ -329,17 +322,38 @@ if {"slow" in $corners} {
       }
       lappend leaves [list $net $tree {*}[[$driver getInst] getLocation] $arrival]
     }
+
+    # one register a pass, the one that starts the most misses, since moving
+    # it brings out the next launch behind its paths
+    set tried {}
     set moved_launches 0
-    dict for {name count} $launches {
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set launches [dict create]
+      foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 300 -endpoint_path_count 1] {
+        set iterm [sta::sta_to_db_pin [get_property $path startpoint]]
+        if {$iterm ne "NULL" && $iterm ne ""} {
+          dict incr launches [[$iterm getInst] getName]
+        }
+      }
+      set name ""
+      set count 2
+      dict for {launch misses} $launches {
+        if {$misses > $count && $launch ni $tried} {
+          set name $launch
+          set count $misses
+        }
+      }
+      if {$name eq ""} {
+        break
+      }
+      lappend tried $name
+      sta::find_timing_cmd 1
       set inst [$block findInst $name]
-      if {$count < 3 || [[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} {
-        continue
-      }
       set clock_pin [$inst findITerm CLK]
-      set own_net [$clock_pin getNet]
-      if {![regexp {^clknet_leaf_\d+_(.+)$} [$own_net getName] -> own_tree]} {
+      if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || ![regexp {^clknet_leaf_\d+_(.+)$} [[$clock_pin getNet] getName] -> own_tree]} {
         continue
       }
+      set own_net [$clock_pin getNet]
       set own_arrival [clock_arrival $name/CLK slow 0]
       lassign [$inst getLocation] x y
       set best ""
@@ -372,7 +386,6 @@ if {"slow" in $corners} {
       puts [format "launch skew: %s starts %d misses, moved from %s (%.3f ns) to %s (%.3f ns), %.0f um away" \
         $name $count [$own_net getName] $own_arrival [$net getName] $arrival $best_distance]
       incr moved_launches
-      sta::find_timing_cmd 1
     }
     puts "launch skew: $moved_launches registers moved"
     if {$moved_launches} {
