@@ -300,8 +300,9 @@ if {"slow" in $corners} {
   # one of those paths short. In the second round (a setup margin above 0) a
   # register that starts three misses or more moves to the nearest leaf net of
   # its own tree, within 150 um, whose registers take the clock at least 0.2 ns
-  # earlier, if the paths into it keep 0.05 ns after that gain. Hold at its
-  # outputs is repaired below.
+  # earlier and which drives fewer than 8 pins (the Liberty fanout limit), if
+  # the paths into it keep 0.05 ns after that gain. Hold at its outputs is
+  # repaired below.
   if {$setup_margin > 0} {
     sta::find_timing_cmd 1
     set leaves {}
@@ -362,6 +363,15 @@ if {"slow" in $corners} {
         lassign $leaf net tree leaf_x leaf_y arrival
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
         if {$tree ne $own_tree || $net eq $own_net || $distance > 150 || $arrival > $own_arrival - 0.2} {
+          continue
+        }
+        set loads 0
+        foreach pin [$net getITerms] {
+          if {[$pin isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads >= 8} {
           continue
         }
         if {$best eq "" || $distance < $best_distance} {

@@ -534,3 +534,58 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 64,472
      - 993,792
      - ``release_1_1.rst``
+   * - build H, release 1.2, ``make signoff`` from an empty build
+     - 4ac9093
+     - placement
+     - -0.014
+     - -0.027
+     - 
+     - 
+     - 
+     - 57,913
+     - 913,110
+     - ``release_1_2.rst``
+   * - build H, release 1.2, clock tree
+     - 4ac9093
+     - clock tree
+     - -0.017
+     - -0.057
+     - 0.016
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - build H, release 1.2, global route and repair
+     - 4ac9093
+     - global route, stopped at GRT-0116 after repair
+     - -0.842
+     - -227.4
+     - -0.520
+     - 0 before repair, 190 and 197 in two gcells after it
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - build H2, release 1.2, route stage without hold repair at global route
+     - be23eb4
+     - routed, extracted
+     - -0.497
+     - -22.345
+     - -0.324
+     - 0
+     - 0
+     - 63,352
+     - 982,374
+     - ``release_1_2.rst``
+   * - build H2, first ECO round, extracted
+     - be23eb4
+     - ECO round 1
+     - -0.417
+     - -10.105
+     - -0.020
+     - 
+     - 0
+     - 64,344
+     - 991,678
+     - ``release_1_2.rst``

@@ -1,6 +1,6 @@
 # Channel tracker
 
-`channel_tracker` is the decision-feedback OFDM channel tracker of a V2X modem. It keeps the channel estimate of four contexts (two antennas on two 10 MHz channels), demaps every occupied bin against its context's estimate into max-log LLRs for BPSK to 64-QAM, and closes the decision-feedback loop within each 8 us symbol: reliable decisions form a least-squares estimate, a radix-2 transform engine with two butterfly units truncates it in the delay domain, and the update unit smooths it into the stored estimate. The block is one flat level on IHP SG13G2 at 140 MHz, built from a yield-approved subset of the standard cells and seven two-port SRAMs.
+`channel_tracker` is the decision-feedback OFDM channel tracker of a V2X modem. It keeps the channel estimate of four contexts (two antennas on two 10 MHz channels), demaps every occupied bin against its context's estimate into simplified max-log LLRs for BPSK to 64-QAM, and closes the decision-feedback loop within each 8 us symbol: reliable decisions form a least-squares estimate, a radix-2 transform engine with two butterfly units truncates it in the delay domain, and the update unit smooths it into the stored estimate. The block is one flat level on IHP SG13G2 at 140 MHz, built from a yield-approved subset of the standard cells and seven two-port SRAMs.
 
 ![Routed layout](runs/release_1_0_1.png)
 
@@ -175,7 +175,7 @@ The project needs the installed `signoff` command, which is its sign-off: only S
 make ci THREADS=8
 ```
 
-This runs the model tests, the two proofs of `tests/proofs` (the gate's partial product and the input stage's ready decision, each with a case that must fail), `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, the bad cases of the check for nets in pieces and of the reroute-cost report (an endpoint list with a short line), and `signoff run --early` on the placed database. It also runs the bench, mutants and coverage of release 1.1 on the patched RTL (`make function-eco1`). `.ci/run` installs the packages and calls it.
+This runs the model tests, the two proofs of `tests/proofs` (the gate's partial product and the input stage's ready decision, each with a case that must fail), `signoff run signoff/channel_tracker.toml --only lock,design,bench,mutants,coverage`, the flow through placement with its own checks, each with its bad case, the bad cases of the check for nets in pieces and of the reroute-cost report (an endpoint list with a short line), and `signoff run --early` on the placed database. `.ci/run` installs the packages and calls it.
 
 ## Build
 
@@ -188,10 +188,9 @@ This runs the model tests, the two proofs of `tests/proofs` (the gate's partial 
 | `make views` | GDS, abstract LEF, netlists, mode SDCs, and a Liberty model and SPEF for each corner, `build/views/`; the LEF is committed in `views/` and compared by sign-off's `rebuilt` check, the Liberty models are delivered with their SHA-256 (see the release notes) |
 | `make integration-tables VIEW_RUN=<commit>` | the generated tables of `doc/integration.rst` |
 | `make signoff` | every stage to GDS, the full sign-off run in `build/signoff/` and the own checks on the final database; `SIGNOFF_ARGS=--record` writes the run's figures to `runs/signoff.csv` |
-| `make eco1-rtl` | the RTL of release 1.1, `rtl/` with the patches of `eco/`, in `build/eco1/rtl/` |
-| `make eco1`, `make eco1-views`, `make eco1-picture` | release 1.1 from release 1.0.1's final database: base-layer check, change on the spare cells, final database with its SPEF and path slacks, GDS, views and a picture of the change, in `build/eco1/` |
-| `make eco1-signoff` | all of the above, the layer table of the two GDS files, the synthesis of the patched RTL, `signoff run signoff/channel_tracker_eco1.toml` in `build/eco1/signoff/` (`ECO1_SIGNOFF_ARGS` passes options) and the own checks on 1.1 |
 | `make check-base-layers GDS=<file>`, `make compare-gds GDS_SECOND=<file>` | base layers of a GDS against release 1.0.1's digest; layer table of two GDS files |
+
+The metal-only ECO of release 1.1 (`flow/eco1.mk`, `flow/eco1.tcl`, `flow/eco1_nets.py`, `flow/eco1_paths.tcl`, `flow/eco1_picture.tcl`, `eco/strict_threshold.patch`, `signoff/channel_tracker_eco1.toml`, `designs/channel_tracker_eco1.json` and `tests/cases_1_1`) stays in the tree outside the build and CI. It runs at commit f92ca70, whose `make eco1-signoff` rebuilds release 1.0.1 and makes release 1.1 from it; at later commits `rtl/` already holds the strict threshold, so its patch no longer applies.
 
 A stage reruns only when the content of its inputs changes. `build/` must be a folder of the tree, not a link (a scratch folder bind-mounted on it serves), since every OpenROAD and Yosys step runs through `flow/tool_env.sh` from a fixed path with a fixed environment, so that its result does not follow the checkout or the machine.
 
