@@ -589,3 +589,25 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 64,344
      - 991,678
      - ``release_1_2.rst``
+   * - build H2, second ECO round with launch skew, extracted
+     - 15a341f
+     - ECO round 2
+     - 0.016
+     - 0
+     - 0.011
+     - 
+     - 0
+     - 65,503
+     - 1,000,631
+     - ``release_1_2.rst``
+   * - build H2, hold patch and final stage
+     - 15a341f
+     - final
+     - 0.016
+     - 0
+     - 0.056
+     - 
+     - 0
+     - 65,506
+     - 1,000,652
+     - ``release_1_2.rst``

@@ -1,0 +1,111 @@
+Release 1.2: two RTL mends and a new layout
+===========================================
+
+Release 1.2 mends two faults of release 1.1 on legal input. Both are in logic that release 1.0.1 shares, and neither can be made in metal on the spare cells of release 1.0.1, so the block is laid out again from synthesis with the flow of release 1.0.1.
+
+The faults
+----------
+
+A context's lock falling in the middle of one of its symbols, by an APB reset or a write of 0 to its ``ENABLE`` bit, left the scheduler's record of the gate's open load batch stale. The scheduler decided for each issued bin, from the live lock, whether the bin loads the transform banks (``loads[c] = slot_training[c] || locked[c]``). Once the copy that disables the context had arrived, the rest of the symbol loaded nothing, so ``record_valid``, ``record_context`` and ``record_group``, which only loading bins update, outlived the symbol, while the gate closed its batch at the symbol's last bin. The context's next training symbol then matched the stale record at bin 1 as a merge, was charged no batch entry and opened one all the same. In simulation of release 1.1's RTL the gate's assertion stopped the run (``reliability_gate: uncharged bin 1 of context 0 opens a batch``), and without assertions the load credits counted one entry more than the ring holds, a later symbol's last batch was lost, no job was armed and the update-pending flag never cleared.
+
+The scheduler now keeps ``symbol_locked`` for each context: the live lock between symbols, held from the symbol's first issued bin to its last. Loads, the LLR zeroing and the gate's reliability access all take it from the bin's tag, and no other unit reads the live lock for a bin. A symbol is therefore loaded, demapped and gated as a whole with one lock, and the record is cleared by its last bin as before.
+
+A rejected bin loads the estimate word that it was demapped with, but the inverse transform rounded its sum and its product half up. On an all-rejected context (threshold 15) the bias went round the loop in every data symbol. A trial of the model's arithmetic on the static three-tap channel of the test plan moved the estimate by about 500 LSB in 100 symbols and 5,000 in 1,000:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rounding of the inverse transform
+     - Three taps, weight 3, drift after 100 / 1,000 symbols (LSB)
+     - Eight taps, ``trunc_length`` 64, weight 3, drift after 500 / 1,000 / 2,000 symbols (LSB)
+   * - sum and product half up (release 1.1)
+     - 499 to 515 / 4,939 to 5,025
+     - 1,106 to 1,218 / 2,177 to 2,433 / 4,240 to 4,686
+   * - sum half to even, product half up
+     - 3 to 6 / 3 to 6
+     - 407 to 472 / 838 to 972 / 1,723 to 1,822
+   * - sum and product half to even (release 1.2)
+     - 4 to 8 / 4 to 8
+     - 2 to 5 / 2 to 5 / 2 to 5
+
+The ranges are over four random tap phases (three for eight taps). With both inverse roundings half to even, the drift stayed at 11 LSB or less over 2,000 all-rejected symbols on every channel tried (1 to 8 taps, ``trunc_length`` 2 to 64, weight 0 to 15), and rounding the forward product and the smoothing half to even as well gave drifts in the same range (0 to 11 LSB), so those two keep their half-up rounding. These figures come from a script outside the repository that replayed the model's transforms and smoothing with each rounding, and the model tests of the test plan (section "Release 1.2") hold a bound of 12 LSB on five channels of the same kinds. The RTL mend is small: ``halve_sum`` takes the dropped bit as carry only when the kept lowest bit is one, and a tie of the product (the thirteen bits below the kept ones all zero after the half is added) clears the kept lowest bit.
+
+Both mends are in commit 4ac9093, which also brings release 1.1's strict threshold into ``rtl/``. The bench cases and model tests that show each fault on release 1.1's RTL and pass on release 1.2's are in the test plan (section "Release 1.2").
+
+Layout
+------
+
+Build H (``/var/cache/channel_tracker/H/tree``) ran ``make signoff THREADS=7 SIGNOFF_ARGS=--record`` from an empty build/ at 4ac9093. Synthesis gave 49,859 cells without ABC's buffers (49,593 at release 1.0.1), placement -0.014 ns of setup (against -0.068 ns at 1.0.1) and the clock tree -0.017 ns, with hold met at both corners. The route stage then stopped:
+
+.. code-block:: text
+
+   global route, before repair: setup WNS -1.456 ns, TNS -293.248 ns, hold WNS -0.708 ns
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [ERROR GRT-0116] Global routing finished with congestion.
+   violation type: Vertical congestion
+       srcs: net:u_engine.u_bank3.clock net:shared_sg13g2_tielo_net75
+       comment: capacity:11 usage:201 overflow:190
+
+The full global route had no overflow on any layer. The incremental route that follows the repair ended with 190 and 197 tracks of overflow in two gcells beside ``u_bank3``'s clock pin. Hold repair at global route had taken an hour and 920 rounds, from -0.708 to -0.520 ns. The worst hold path at the fast corner was a scan hop from ``u_update.buffer_data[246]`` (clock 0.861 ns, behind the update unit's clock gate) to ``u_gate.entry_data[2][52]`` (1.712 ns on the register tree), where the tree stage had met hold at every endpoint. On the global routes the register tree's upper nets carry 150 to 250 fF and take 0.1 to 0.17 ns of wire each at the fast corner, so the gated and the register trees part by up to 0.9 ns until the clock wires are extracted.
+
+Two changes followed. The route stage routes every net again when the incremental route ends with overflow (10b2b3d), and it leaves hold to the ECO rounds, which repair it on extracted parasitics (be23eb4). Build H2 (``/var/cache/channel_tracker/H2/tree``) took build H's stages up to the clock tree, whose inputs are the same, and ran ``make signoff`` from the route stage on. Build H, started again at 10b2b3d with hold repair at global route, was stopped in that repair after about 50 minutes.
+
+In H2 the incremental route after the setup repair ended without overflow, so the fallback was not used. The route stage took 41 minutes and ended with 0 router violations. Its extraction read -0.497 ns of setup and -22.3 ns of TNS at the slow corner, and -0.324 ns of hold at the fast corner. The first ECO round took setup to -0.417 ns and TNS to -10.1 ns, and hold to -0.020 ns. Every one of the worst endpoints (``u_bin_input.slot_count``, ``occupancy``, ``u_scheduler.expected_bin`` and ``job_slot_length``) was launched by ``load_credit_return[1]``:
+
+.. code-block:: text
+
+   setup slow u_bin_input.slot_count[13]$_DFF_PN0_/D -0.4174 load_credit_return[1]$_DFF_PN0_/Q 2.4672 2.0471
+   setup slow u_bin_input.slot_count[30]$_DFF_PN0_/D -0.3967 load_credit_return[1]$_DFF_PN0_/Q 2.4672 2.0662
+
+The register takes its clock at 2.467 ns from ``clknet_leaf_97_clk_regs``, 0.42 ns after the input-stage registers that it feeds, and its own input path had +0.36 ns. Sizing could not make up the skew, and useful skew at the capture side leaves endpoints under -0.15 ns alone. The second round therefore moves such a launching register to the nearest leaf of its own tree whose registers take the clock at least 0.2 ns earlier, when its inputs keep 0.05 ns after the gain (4baee5b, one register a pass since 15a341f). The first round, whose setup margin is 0, skips the step, so its database stood and its stamp was renewed by hand for the new ``flow/eco.tcl``. In the second round four registers moved, each about 0.30 ns earlier:
+
+.. code-block:: text
+
+   launch skew: load_credit_return\[1\]$_DFF_PN0_ starts 33 misses, moved from clknet_leaf_97_clk_regs (2.467 ns) to clknet_leaf_98_clk_regs (2.164 ns), 59 um away
+   launch skew: _192214_ starts 31 misses, moved from clknet_leaf_97_clk_regs (2.466 ns) to clknet_leaf_98_clk_regs (2.164 ns), 44 um away
+   launch skew: _192215_ starts 17 misses, moved from clknet_leaf_97_clk_regs (2.467 ns) to clknet_leaf_98_clk_regs (2.164 ns), 60 um away
+   launch skew: load_credit_return\[0\]$_DFF_PN0_ starts 14 misses, moved from clknet_leaf_95_clk_regs (2.473 ns) to clknet_leaf_96_clk_regs (2.167 ns), 57 um away
+   launch skew: 4 registers moved
+   after the repair, before the reroute: setup WNS 0.091 ns, TNS 0.000 ns, hold WNS 0.100 ns
+
+The reroute of the second round (1,217 new or resized cells, 2,433 nets) left +0.016 ns of setup at the slow corner and +0.011 ns of hold at the fast corner, where three SRAM inputs were under 0.03 ns. The patch stage put a ``buf_1`` beside the driver of each (``u_engine.u_bank0`` ``B_DIN[9]`` at +0.028 ns, ``B_DIN[7]`` at +0.021 ns and ``u_symbol_buffer`` ``A_DIN[11]`` at +0.011 ns), and the final stage read +0.016 ns of setup and +0.056 ns of hold, with 65,506 standard cells (1,000,652 um2) without fill. The abstract of the views differs from release 1.0.1's only in the antenna gate areas of five input pins, and it is committed (430520c).
+
+The sign-off run of build H2 (``make signoff SIGNOFF_ARGS=--record`` at 15a341f with the abstract of 430520c) ended SIGNOFF FAIL with 29 checks passed, ``slack`` (+0.016 ns setup, +0.056 ns hold), ``drc`` (1,413 s) and ``lvs`` among them, and the own checks passing. It failed ``electrical`` on fanout alone:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 104 s
+           fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_leaf_98_clk_regs/X 9 (at most 8)
+
+The launch skew had put three registers on ``clknet_leaf_98_clk_regs``. The step now takes only a leaf that drives fewer than 8 pins (9637dcd). Build H3 (``/var/cache/channel_tracker/H3/tree``) took build H2's stages up to the first round's extraction and ran the second round on. There ``_192215_`` went to ``clknet_leaf_96_clk_regs`` (2.167 ns, 92 um away) instead, and the round's estimate was the same, +0.091 ns of setup and +0.100 ns of hold.
+
+After the reroute (1,217 new or resized cells, 2,433 nets, 0 router violations) H3's extraction read +0.015 ns of setup and +0.011 ns of hold. The patch stage buffered the same three SRAM inputs, and the final stage read +0.015 ns of setup and +0.055 ns of hold, with 65,505 standard cells (1,000,647 um2) without fill. The abstract is the committed one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, build H2 to the first round, H3 from the second
+     - Setup WNS, TNS at ``slow_1p08V_125C``, ns
+     - Hold WNS at ``fast_1p32V_m40C``, ns
+   * - Placement (build H)
+     - -0.014, -0.027
+     - 
+   * - Clock tree (build H)
+     - -0.017, -0.057
+     - +0.016
+   * - Global route, before and after setup repair
+     - -1.456, -293.248; -0.931, -127.699
+     - -0.708; -0.729
+   * - Routed, extracted (route stage 2,438 s)
+     - -0.497, -22.345
+     - -0.324
+   * - First ECO round: estimate after the repair; extracted
+     - -0.278; -0.417, -10.105
+     - +0.030; -0.020
+   * - Second ECO round with launch skew: estimate; extracted
+     - +0.091; +0.015, 0
+     - +0.100; +0.011
+   * - Hold patch (three SRAM inputs) and final stage
+     - +0.015, 0
+     - +0.055
+
