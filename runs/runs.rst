@@ -611,3 +611,36 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 65,506
      - 1,000,652
      - ``release_1_2.rst``
+   * - build H2, recorded sign-off run
+     - 15a341f
+     - signoff run, FAIL on ``electrical`` (fanout 9 at ``clkbuf_leaf_98_clk_regs``)
+     - 0.016
+     - 0
+     - 0.056
+     - 0
+     - pass
+     - 65,506
+     - 1,000,652
+     - ``release_1_2.rst``
+   * - build H3, second ECO round with the fanout limit, extracted
+     - 9637dcd
+     - ECO round 2
+     - 0.015
+     - 0
+     - 0.011
+     - 
+     - 0
+     - 65,502
+     - 1,000,625
+     - ``release_1_2.rst``
+   * - build H3, hold patch and final stage
+     - 9637dcd
+     - final
+     - 0.015
+     - 0
+     - 0.055
+     - 
+     - 0
+     - 65,505
+     - 1,000,647
+     - ``release_1_2.rst``
