@@ -109,3 +109,17 @@ After the reroute (1,217 new or resized cells, 2,433 nets, 0 router violations) 
      - +0.015, 0
      - +0.055
 
+The recorded sign-off run of build H3 (``make signoff SIGNOFF_ARGS=--record`` at 9637dcd) ended SIGNOFF PASS with 30 checks passed (``frozen``, ``levels``, ``faults`` and ``record`` not applicable, the record written), and every own check passed: four-state simulation, scan shift over 8 chains, utilization (57.0% of the core, target 56.0%), hold-buffer share, pins, floorplan, engine region, the cell check of the final netlist and GDS, and the views against flat timing and the GDS.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 101 s
+   PASS  slack        42 of 42 items passed, 108 s
+   PASS  drc          3 of 3 items passed, 1389 s
+   PASS  lvs          11 of 11 items passed, 553 s
+   SIGNOFF PASS channel_tracker: 30 passed; not applicable: frozen, levels, faults, record
+
+The worst setup path is ``u_gate.read_index[2]`` to ``u_engine.pending_data[39]`` (+0.0154 ns at ``slow_1p08V_125C``), and the worst hold ``u_engine.u_bank0`` ``B_DIN[18]`` (+0.0553 ns at ``fast_1p32V_m40C``), in both modes. Power on the workload is 102.82 mW at ``typ_1p20V_25C``, the static IR drop 0.14%, and DRC ran the 862 rules with the kit's extra ones without a violation.
+
+Not done: a release run (``SIGNOFF_ARGS=--release``), and ``make signoff`` from an empty build/ in one go at the release commit. The three builds share their stages by content, and the first ECO round's database was kept with a stamp renewed by hand, as above. The route stage's fallback to a full global route has not run in a build that reached sign-off.
+

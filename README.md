@@ -2,49 +2,86 @@
 
 `channel_tracker` is the decision-feedback OFDM channel tracker of a V2X modem. It keeps the channel estimate of four contexts (two antennas on two 10 MHz channels), demaps every occupied bin against its context's estimate into simplified max-log LLRs for BPSK to 64-QAM, and closes the decision-feedback loop within each 8 us symbol: reliable decisions form a least-squares estimate, a radix-2 transform engine with two butterfly units truncates it in the delay domain, and the update unit smooths it into the stored estimate. The block is one flat level on IHP SG13G2 at 140 MHz, built from a yield-approved subset of the standard cells and seven two-port SRAMs.
 
-![Routed layout](runs/release_1_0_1.png)
+![Routed layout](runs/release_1_2.png)
 
 The specification is in `doc/plan.rst` (units, arithmetic, memories, cycle budget, clocks, floorplan) and `doc/interface.rst` (ports, registers, ordering and resets). `doc/design_review.rst` keeps the review table and `doc/verification.rst` the test plan.
 
 ## Status
 
-The block is signed off, and release 1.0.1 is commit a75ec9b (see "Release 1.0.1" below). Release 1.1 changes the reliability gate's threshold into a strict bound as a metal-only ECO on the spare cells of 1.0.1 (see "Release 1.1"). Release 1.0, commit e89c61b, is kept below with what was found after it. `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
+Release 1.2 is the block as it stands: the RTL of release 1.1 with two faults mended (the lock of a symbol in flight and the drift of rejected bins), laid out again from synthesis (see "Release 1.2" below). It is signed off: the recorded sign-off run of build H3 at 9637dcd ended SIGNOFF PASS with 30 checks passed and the own checks passing, and release 1.2 is commit c168c78. Release 1.1, commit f92ca70, and release 1.0.1, commit a75ec9b, are the signed-off releases before it, and release 1.0, commit e89c61b, is kept below with what was found after it. `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
 
-Two builds were begun empty at f4f43a4 side by side, at two paths of the checkout, with two environments and two processor sets, and took the ECO rounds on again at cd73d53; their databases are byte-identical at every stage after the global route, the final one included (`runs/release_1_0_1.rst`). The recorded run (`make signoff SIGNOFF_ARGS=--record` at 3da23cb on build F, `runs/signoff.csv`) ended SIGNOFF PASS with 30 checks passed and the own checks passing, and it also ran the kit's extra DRC rules, which a release run leaves out above 10,000 cells, with no violation. The release run and the other build's run are in "Release 1.0.1".
+What a rebuild on another machine gives: release 1.0 did not repeat on another machine. The cause found here is that OpenROAD orders some objects by their addresses, so that its results follow the checkout's path and the environment (`runs/repeatability.rst`). Since f4f43a4 every OpenROAD and Yosys step runs from a fixed path with a fixed environment, and builds at different paths, environments and processor sets gave the same databases on one machine (`runs/release_1_0_1.rst`). A machine of the same kind with the same kit and tools should give the same; that was not tried, and another kernel, C library or OpenROAD build can part them again. Sign-off does not rest on it: the Liberty models are not compared with committed copies but delivered with their SHA-256, the abstract that is compared carries no timing, and each build signs off on its own.
 
-What a rebuild on another machine gives: release 1.0 did not repeat on another machine. The cause found here is that OpenROAD orders some objects by their addresses, so that its results follow the checkout's path and the environment (`runs/repeatability.rst`). Since f4f43a4 every OpenROAD and Yosys step runs from a fixed path with a fixed environment, and builds at different paths, environments and processor sets give the same databases on this machine. A machine of the same kind with the same kit and tools should give the same; that was not tried, since none was at hand, and another kernel, C library or OpenROAD build can part them again. Sign-off does not rest on it: the Liberty models are not compared with committed copies but delivered with their SHA-256, the abstract that is compared carries no timing, and each build signs off on its own.
-
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured, release 1.2 | Source |
 | --- | --- | --- | --- |
-| Sustained symbol time, four contexts | at most 1,120 cycles | 880 cycles | signoff `goals`, recorded run, commit 3da23cb |
-| Update latency, one context | at most 420 cycles | 357 cycles | signoff `goals`, recorded run, commit 3da23cb |
-| Die area | at most 2,946,000 um2, 1.4:1 | 2,945,760 um2 (2,024.16 x 1,455.30 um) | signoff `goals`, recorded run, commit 3da23cb |
-| Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.068 ns | placement stage, builds begun empty at f4f43a4 (`runs/release_1_0_1.rst`) |
-| Setup and hold at every corner and mode, routed | no miss | setup +0.0097 ns (slow), hold +0.046 ns (fast) | signoff `slack`, recorded run, commit 3da23cb |
-| Engine area in its region | the whole engine between the four banks | 100% | `make check-engine-region`, recorded run, commit 3da23cb (`runs/floorplan.rst`) |
-| SRAM clock lead at `slow_1p08V_125C` | planned 0.8 to 0.9 ns, clock slew under 0.15 ns | 0.45 to 0.73 ns, slew 0.095 ns; read paths met by 0.64 ns or more | final stage, builds of cd73d53 |
-| Cells | at most 62,000 | 49,593 logic cells after synthesis, buffers and ties aside, as signoff `size` counts them; the final database holds 64,472 standard cells without fill | signoff `size`, recorded run, and final stage, commit 3da23cb |
-| DRC and LVS | clean | clean (862 rules with the kit's extra ones) | signoff `drc` and `lvs`, recorded run, commit 3da23cb |
-| Power at `typ_1p20V_25C` | | 102.19 mW | signoff `power`, recorded run, commit 3da23cb |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | signoff `mutants`, recorded run, commit 3da23cb |
-| Coverage | at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage`, recorded run, commit 3da23cb |
+| Sustained symbol time, four contexts | at most 1,120 cycles | 880 cycles | signoff `goals`, recorded run of build H3, commit 9637dcd |
+| Update latency, one context | at most 420 cycles | 357 cycles | signoff `goals`, recorded run of build H3, commit 9637dcd |
+| Die area | at most 2,946,000 um2, 1.4:1 | 2,945,760 um2 (2,024.16 x 1,455.30 um) | signoff `goals`, recorded run of build H3, commit 9637dcd |
+| Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.014 ns | placement stage, build H at 4ac9093 (`runs/release_1_2.rst`) |
+| Setup and hold at every corner and mode, routed | no miss | setup +0.015 ns (slow), hold +0.055 ns (fast) | signoff `slack`, recorded run of build H3, commit 9637dcd |
+| Engine area in its region | the whole engine between the four banks | inside its region (`make check-engine-region` passes) | own checks of the recorded run, build H3, commit 9637dcd (`runs/floorplan.rst`) |
+| SRAM clock lead at `slow_1p08V_125C` | planned 0.8 to 0.9 ns, clock slew under 0.15 ns | 0.47 to 0.79 ns, slew 0.092 ns | final stage, build H3, commit 9637dcd |
+| Cells | at most 62,000 | 49,850 logic cells after synthesis, buffers and ties aside, as signoff `size` counts them; the final database holds 65,505 standard cells without fill | signoff `size` and final stage, recorded run of build H3, commit 9637dcd |
+| DRC and LVS | clean | clean (862 rules with the kit's extra ones) | signoff `drc` and `lvs`, recorded run of build H3, commit 9637dcd |
+| Power at `typ_1p20V_25C` | | 102.82 mW; static IR drop 0.14% | signoff `power`, recorded run of build H3, commit 9637dcd |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | signoff `mutants`, recorded run of build H3, commit 9637dcd |
+| Coverage | at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage`, recorded run of build H3, commit 9637dcd |
 | Butterfly units | 2 (3 must elaborate) | 2; 3 synthesizes to 61,612 cells | `runs/synthesis_size.rst` |
-
-Closed since the third pass: timing at every corner, the engine's floorplan (`runs/floorplan.rst`), the clock skew against the engine's paths (`runs/clock_tree.rst`), the flow's extraction against sign-off's (`runs/extraction.rst`), spare cells, four of six mutant survivors (`doc/verification.rst`), the opens of the ECO's route, the hand-off views checked against flat timing and the GDS (`runs/views.rst`), the twiddle table without its unused column, a hold patch that checks its result, release 1.0 (`runs/release_run.rst`), and the cause of builds that parted between machines (`runs/repeatability.rst`).
 
 Open:
 
-- Setup is met by 0.0097 ns. Each ECO round's reroute costs slack on the nets that it changed, since the round estimates them from placement: 0.06 to 0.37 ns on single endpoints in release 1.0.1's second round. Raising the second round's margins moved the `job_slot` group to +0.09 ns, and the worst endpoint is now `u_demapper.saturated[5][5]`. The `nand2_1` driving 43 fF on the `job_slot` paths stays at drive 1, and the 0.211 ns of clock skew there is almost all the 5% derate on 2 ns of clock latency, which was not worked on; a rule that split the nets of drive-1 gates made the reroute cost worse and was taken out, and a variant of it was run once (`runs/release_1_0_1.rst`).
+- No release run (`SIGNOFF_ARGS=--release`) was made for 1.2, and its `make signoff` was not run from an empty build/ in one go: builds H, H2 and H3 share their stages by content, and the first ECO round's stamp was renewed by hand for a step that the round skips (`runs/release_1_2.rst`).
+- Setup margins are small and each ECO round's reroute costs slack on the nets that it changed, since the round estimates them from placement (`runs/release_1_0_1.rst`, `runs/release_1_2.rst`).
+- The register tree of 1.2 left `load_credit_return[0]`, `load_credit_return[1]` and two registers beside them on leaves 0.3 to 0.42 ns later than the input-stage registers that they feed; the second ECO round moves them to earlier leaves (launch skew), a repair of the tree's result rather than of its cause, which was not traced.
 - The SRAM lead is below the plan's figure; the plan takes the slack at the SRAM pins as its window.
-- Two mutant survivors (`doc/verification.rst`).
-- The hold patch with its buffer beside the driver was run on one pin of the 1883c9d database (+0.021 to +0.168 ns), not in this closure, where no SRAM input was under its threshold (`runs/release_run.rst`).
-- One antenna diode of the route stage, `sram_antenna501` on a tie net of `u_bank1`, is taken out by the patch stage, because OpenRCX extracted its branch apart from the rest of the net; sign-off's antenna check passes without it (`runs/release_run.rst`).
+- Three mutant survivors (`doc/verification.rst`), each shown there to change no output.
+- At threshold 15 and `trunc_length` 16, some channels give wrong 64-QAM decisions at the band-edge bins from the training estimate alone, since a context at threshold 15 never corrects it (`doc/verification.rst`, section "Release 1.2").
 - The Liberty models place the block's clock 16 to 29 ps late where the chip drives the clock pins with an `sg13g2_buf_4`, since a model gives the wire to the first tree buffer only as a lumped capacitance (`doc/integration.rst`, section "Known limits and open items").
-- Builds repeat at different paths, environments and processor sets on this machine at a fixed thread count; a build on another machine was not tried. Since 27927e5 every make target gives every step the same variables (`ROUTE_SETUP_LIMIT` had reached the steps from `make signoff` alone, and a step's memory layout follows its environment); `make place`, then `make signoff`, from an empty build/ gave release 1.0.1's placement and final database byte for byte (build G of `runs/release_1_1.rst`). The global-route database differs in its bytes between builds that agree everywhere else; the cause was not traced.
+- Builds repeat at different paths, environments and processor sets on one machine at a fixed thread count; a build on another machine was not tried. The global-route database differs in its bytes between builds that agree everywhere else; the cause was not traced.
 
-The RTL is frozen at commit eac66db. Later RTL changes need a reason from a report, a review or a failing test, and `doc/plan.rst` lists them with their reasons (four so far: f972cb8 for a routed setup miss, 3b87f20 for the four-state simulation, 22f9479 for the twiddle table's unused column and 0402844 for the slow path to `bin_tready`).
+The RTL is frozen at commit eac66db. Later RTL changes need a reason from a report, a review or a failing test, and `doc/plan.rst` lists them with their reasons (f972cb8 for a routed setup miss, 3b87f20 for the four-state simulation, 22f9479 for the twiddle table's unused column, 0402844 for the slow path to `bin_tready`, and 4ac9093 for the two faults of release 1.1).
+
+## Release 1.2
+
+Release 1.2 mends two faults of release 1.1 on legal input, in the RTL, the specification and the model (design review, section "Release 1.2"):
+
+- A disable in mid-symbol, by an APB reset or a write of 0 to a context's `ENABLE` bit, cleared the lock after the symbol's first bins, so the rest of the symbol loaded nothing and the scheduler's record of the gate's open load batch outlived it. The context's next training symbol then opened a batch it was not charged for, and the block stopped at a later update with the input held. Every bin of a symbol is now issued with the lock that its context had when the symbol's first bin was issued, for its loads, its LLRs and the gate.
+- A rejected bin loads the estimate that it was demapped with, but the inverse transform rounded its sum and its product half up, and the bias went round the loop in every data symbol. At threshold 15 on a static three-tap channel the estimate moved by about 5 LSB a symbol without bound. The inverse transform now rounds both half to even, and the estimate of an all-rejected context stays within 12 LSB of its training value in the model tests.
+
+The ports, registers, reset values and cycle figures are those of release 1.1, and so is the strict threshold, which `rtl/` now holds. LLRs and estimates are not bit-identical to those of 1.1. The two changes need new logic in the butterfly units and the scheduler, which the spare cells of 1.0.1 cannot give, so the block was laid out again with the flow of 1.0.1 and three changes found on the way (`runs/release_1_2.rst`): the route stage routes every net again when the incremental global route after repair ends with overflow, it leaves hold to the ECO rounds, and the second ECO round moves a register that launches many misses from a late leaf of the clock tree to an earlier one.
+
+Release 1.2 is commit c168c78. Builds of the run record, all on this machine at 7 threads: build H ran `make signoff` from an empty build/ at 4ac9093 up to the clock tree; build H2 took its stages and ran the route stage and the first ECO round at be23eb4 (the same content for those stages as 9637dcd); build H3 took H2's stages up to the first round's extraction and ran the second ECO round, the patch and final stages, the views, the recorded sign-off run (`make signoff SIGNOFF_ARGS=--record`) and the own checks at 9637dcd. The first round's inputs differ from 9637dcd only by the launch-skew step of `flow/eco.tcl`, which that round skips, and its stamp was renewed by hand (run record, section "Layout").
+
+| Figure | Release 1.1 | Release 1.2 (build H3) |
+| --- | --- | --- |
+| Setup at `slow_1p08V_125C`, hold at `fast_1p32V_m40C` | +0.0097 ns, +0.046 ns | +0.015 ns, +0.055 ns |
+| Power at `typ_1p20V_25C`; IR drop | 102.17 mW; 0.14% | 102.82 mW; 0.14% |
+| Standard cells without fill | 64,472, 993,792 um2 | 65,505, 1,000,647 um2 |
+| DRC, LVS | 0 violations, clean | 0 violations (862 rules with the kit's extra ones), clean |
+| Bench, mutants, coverage | 880 and 357 cycles; 28 of 30 and 19 of 20; 99.6% and 99.2% | 880 and 357 cycles with the two new cases; 28 of 30 and 19 of 20; 99.6% of lines, 99.2% of branches |
+| Verdict | SIGNOFF PASS, release run at f92ca70 | recorded run at 9637dcd: SIGNOFF PASS, 30 checks passed, record written (not compared); own checks pass |
+
+SHA-256 of the release files of 1.2, written by `make views` in build H3 (the GDS carries its date; the abstract is `views/channel_tracker.lef`):
+
+| File | SHA-256 |
+| --- | --- |
+| `channel_tracker.gds` | `c3dd5118b6b00cc4199a16995cd58f68a46c86db8e41c5118130a95a81f2122b` |
+| `channel_tracker.v` | `399f9977f7da6af2b3a02406360e556dce5d71c8c922427fe2b2b65868218918` |
+| `channel_tracker_physical.v` | `b5da02fe57d32382d91ab114839879b1d6b5853dec9cbd2e734abddec1da57d3` |
+| `channel_tracker_fast_1p32V_m40C.spef` | `68e59916a56311e7d84fde7bfbee1824268a12a9f0f9bd93cf4ab422f9df8ccb` |
+| `channel_tracker_slow_1p08V_125C.spef` | `2bb9b7bc4a5872ed6ef019cb446c20ba095304ebdabbf7aee047fc767966e693` |
+| `channel_tracker_typ_1p20V_25C.spef` | `f7ef6de211728661dcd260c3cdbb63e5cb9d2e1858e66483bc0b412e5abfd0cc` |
+| `channel_tracker_func.sdc` | `32ec6ad348d320476606b913e8f77a52d6bb58fb9afe9f841e5530b643f5d266` |
+| `channel_tracker_shift.sdc` | `aa2567235fed1b274e0802530f569a5dcce0889a4eec3175e4876c264b64b008` |
+| `channel_tracker_fast_1p32V_m40C.lib` | `e30d04ed5a29a3ee758800ea9a29ed81d03cc18abaa5c93c79e97427dee26f80` |
+| `channel_tracker_slow_1p08V_125C.lib` | `96ac526c1d71a40931133ec7f58f8abf40e02240bd8a85d55c8e70381471293b` |
+| `channel_tracker_typ_1p20V_25C.lib` | `8157e5a5f9ff3336c50f4bf9213c325a7be3806dc1ee30634536754209c31db6` |
+
+The route stage's fallback to a full global route after a failed incremental one was written for build H's failure and has not run in a build that reached sign-off.
 
 ## Release 1.1
+
+Release 1.1 is commit f92ca70, and the commands named in this section run at that commit.
 
 Release 1.1 accepts a data bin only when its weakest used LLR magnitude is above its context's `threshold`; release 1.0.1 accepts it at the threshold as well. Threshold 15 now keeps a context on its training symbols alone, and threshold 0 rejects a bin with a zero LLR. The reset value stays 4, and every other behaviour is that of 1.0.1 (interface document, section "Registers"; integration notes, section "Release 1.1").
 
