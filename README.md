@@ -34,7 +34,7 @@ Open:
 - Setup margins are small and each ECO round's reroute costs slack on the nets that it changed, since the round estimates them from placement (`runs/release_1_0_1.rst`, `runs/release_1_2.rst`).
 - The register tree of 1.2 left `load_credit_return[0]`, `load_credit_return[1]` and two registers beside them on leaves 0.3 to 0.42 ns later than the input-stage registers that they feed; the second ECO round moves them to earlier leaves (launch skew), a repair of the tree's result rather than of its cause, which was not traced.
 - The SRAM lead is below the plan's figure; the plan takes the slack at the SRAM pins as its window.
-- Three mutant survivors (`doc/verification.rst`), each shown there to change no output.
+- Three mutant survivors, listed with their reasons in the test plan (`doc/verification.rst`, section "Mutants").
 - At threshold 15 and `trunc_length` 16, some channels give wrong 64-QAM decisions at the band-edge bins from the training estimate alone, since a context at threshold 15 never corrects it (`doc/verification.rst`, section "Release 1.2").
 - The Liberty models place the block's clock 16 to 29 ps late where the chip drives the clock pins with an `sg13g2_buf_4`, since a model gives the wire to the first tree buffer only as a lumped capacitance (`doc/integration.rst`, section "Known limits and open items").
 - Builds repeat at different paths, environments and processor sets on one machine at a fixed thread count; a build on another machine was not tried. The global-route database differs in its bytes between builds that agree everywhere else; the cause was not traced.
