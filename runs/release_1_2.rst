@@ -121,5 +121,64 @@ The recorded sign-off run of build H3 (``make signoff SIGNOFF_ARGS=--record`` at
 
 The worst setup path is ``u_gate.read_index[2]`` to ``u_engine.pending_data[39]`` (+0.0154 ns at ``slow_1p08V_125C``), and the worst hold ``u_engine.u_bank0`` ``B_DIN[18]`` (+0.0553 ns at ``fast_1p32V_m40C``), in both modes. Power on the workload is 102.82 mW at ``typ_1p20V_25C``, the static IR drop 0.14%, and DRC ran the 862 rules with the kit's extra ones without a violation.
 
-Not done: a release run (``SIGNOFF_ARGS=--release``), and ``make signoff`` from an empty build/ in one go at the release commit. The three builds share their stages by content, and the first ECO round's database was kept with a stamp renewed by hand, as above. The route stage's fallback to a full global route has not run in a build that reached sign-off.
+Builds H to H3 made no release run (``SIGNOFF_ARGS=--release``) and no ``make signoff`` from an empty build/ in one go: they share their stages by content, and the first ECO round's database was kept with a stamp renewed by hand, as above. Build R, below, is that run.
+
+Sign-off from an empty build
+----------------------------
+
+Build R (``/var/cache/channel_tracker/R/tree``, a fresh clone of a9cb367 with an empty build/) ran ``make signoff THREADS=7 SIGNOFF_ARGS=--record`` in one go, from 06:09 to 08:13 (2 h 4 min), with no stage taken from another build and no stamp touched. Between the views and the sign-off run a script copied ``build/views/channel_tracker.lef`` into ``views/``; it was equal to the committed abstract, so the tree stayed clean. The make ended with exit status 0:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 80 s
+   PASS  electrical   19 of 19 items passed, 78 s
+   PASS  lvs          11 of 11 items passed, 430 s
+   PASS  drc          3 of 3 items passed, 1134 s
+   SIGNOFF PASS channel_tracker: 30 passed; not applicable: frozen, levels, faults, record
+   check_floorplan: PASS
+   PASS engine region
+   view_compare slow: PASS
+   view_lef_gds: PASS
+
+DRC ran the 862 rules with the kit's extra ones (``ran 862 KLayout rules``). The record it wrote, ``runs/signoff.csv``, is byte-identical to the committed one, so ``git status`` showed no change after the run. Every own check of ``make signoff`` passed, as in build H3.
+
+Stage by stage, build R gave the databases of builds H to H3 byte for byte (SHA-256 compared): the netlist, floorplan, grid, global and detailed placement and clock tree of build H, the detailed route and its extraction database of build H2, and the first ECO round, its extraction, the second round, its extraction, the patch stage and the final database (``b50d4e163993f33e...``) of build H3. The global-route database differs in its bytes, as between every pair of builds since release 1.0.1. The first ECO round, run at a9cb367 with the launch-skew step in ``flow/eco.tcl``, gave the database that build H2 made at be23eb4 without it, which confirms that the round skips the step. In the views, the netlists, Liberty models, mode SDCs and abstract equal build H3's; the SPEF files differ only in their ``*DATE`` line and the GDS only in the dates of its library record and its 302 cell records. The route stage's incremental global route ended without overflow, so its fallback to a full global route did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup WNS, TNS (ns, ``slow_1p08V_125C``)
+     - Hold WNS (ns, ``fast_1p32V_m40C``)
+   * - Placement
+     - 358 s
+     - -0.014, -0.027
+     - ideal clocks
+   * - Clock tree
+     - 302 s
+     - -0.017, -0.057
+     - +0.016
+   * - Route stage, extracted
+     - 2,299 s and 152 s
+     - -0.497, -22.345
+     - -0.324
+   * - First ECO round, extracted
+     - 814 s and 146 s
+     - -0.417, -10.105
+     - -0.020
+   * - Second ECO round, extracted
+     - 865 s and 130 s
+     - +0.015, 0
+     - +0.011
+   * - Hold patch and final stage
+     - 291 s and 128 s
+     - +0.015, 0
+     - +0.055
+   * - Sign-off run
+     - DRC 1,134 s
+     - +0.0154 (``u_gate.read_index[2]`` to ``u_engine.pending_data[39]``)
+     - +0.0553 (``u_engine.u_bank0`` ``B_DIN[18]``)
+
+Sign-off's figures are those of build H3: 880 and 357 cycles, die 2,945,760 um2, 49,850 cells as ``size`` counts them, power 102.8 mW at ``typ_1p20V_25C``, IR drop 0.135% and 0.122%, coverage 1,472 of 1,478 lines and 471 of 475 branches, and 24 of 24 gatesim items. The mutant check caught 29 of 30 mutants over all modules (build H3: 28 of 30) and 19 of 20 in control logic. The difference is ``u_gate.product_imag_low[4]`` stuck at 1, which sign-off's bounded proof ended as equivalent in this run and left a survivor in build H3's; the project's own proof of that mutant is in the test plan (section "Mutants").
 

@@ -655,3 +655,25 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 65,505
      - 1,000,647
      - ``release_1_2.rst``
+   * - build R, release 1.2 from an empty build/, final stage
+     - a9cb367
+     - final
+     - 0.015
+     - 0
+     - 0.055
+     - 
+     - 0
+     - 65,505
+     - 1,000,647
+     - ``release_1_2.rst``
+   * - build R, recorded sign-off run (``make signoff`` from an empty build/)
+     - a9cb367
+     - signoff run
+     - 0.015
+     - 0
+     - 0.055
+     - 0
+     - pass
+     - 65,505
+     - 1,000,647
+     - ``release_1_2.rst``
