@@ -442,7 +442,7 @@ Three mutants that survived earlier runs are caught by checks of a cycle count o
      - ``status``
      - While ``llr_tready`` is held, the idle cycles move the turn from context 1 to context 0, so context 0 is served before the rest of context 1.
 
-Three mutants have survived. Sign-off put each of them through the twelve runs, which all passed, and its bounded proof ended undecided. The same draw on the same RTL does not always end the same way for ``product_imag_low[4]`` stuck at 1: in the sign-off run of release 1.2 from an empty build/ (a9cb367) sign-off's bounded proof ended it as equivalent, so that run counts 29 of 30 caught over all modules, while the run of the same database at 9637dcd left it a survivor (28 of 30). The control draw gave 19 of 20 in both.
+Three mutants have survived. Sign-off put each of them through the twelve runs, which all passed, and its bounded proof ended undecided. The same draw on the same RTL does not always end the same way for ``product_imag_low[4]`` stuck at 1: in the recorded run of release 1.2 from an empty build/ (a9cb367) sign-off's bounded proof ended it as equivalent, so that run counts 29 of 30 caught over all modules, while the release run from an empty build/ at 8858a72 and the run at 9637dcd, on the same database, left it a survivor (28 of 30). The control draw gave 19 of 20 in both.
 
 .. list-table::
    :header-rows: 1
@@ -487,7 +487,7 @@ At 0402844 the input stage's ready decision takes its tests of the queue count a
 Gate-level simulation
 ---------------------
 
-The gatesim check of sign-off runs the twelve runs on the synthesized and on the final netlist, each from three random starts and from all ones. The release run of a75ec9b ran the testbench that checks the exact update latency, the turn order in ``status`` and the locks during APB resets in ``apb_reset``. All 96 simulations passed (24 items, each run on each netlist from four starts), and the equivalence check of the final netlist against the synthesized one passed with scan held off (``scan_en`` and ``test_mode`` at 0, the scan outputs not compared). The bench reaches nothing inside the design, so it runs on either netlist without change. The plusargs added for release 1.1 leave every run of release 1.0.1 unchanged (the twelve logs on ``rtl/`` are identical but for the simulator's own lines), and the sign-off run of release 1.0.1 at 8cfa427, with that testbench, passed all 24 items again (build G2 of the run record "Release 1.1"). The release run of 1.1 at d8ec93a passed the 24 items on the netlists of 1.1, with the three new cases in the ``latency`` run. The sign-off run of release 1.2 from an empty build/ at a9cb367 passed the 24 items on the netlists of 1.2, with ``disable_in_flight`` and ``rejected_drift`` played in the ``apb_reset`` and ``modulations`` runs, as the run of the same netlists at 9637dcd had.
+The gatesim check of sign-off runs the twelve runs on the synthesized and on the final netlist, each from three random starts and from all ones. The release run of a75ec9b ran the testbench that checks the exact update latency, the turn order in ``status`` and the locks during APB resets in ``apb_reset``. All 96 simulations passed (24 items, each run on each netlist from four starts), and the equivalence check of the final netlist against the synthesized one passed with scan held off (``scan_en`` and ``test_mode`` at 0, the scan outputs not compared). The bench reaches nothing inside the design, so it runs on either netlist without change. The plusargs added for release 1.1 leave every run of release 1.0.1 unchanged (the twelve logs on ``rtl/`` are identical but for the simulator's own lines), and the sign-off run of release 1.0.1 at 8cfa427, with that testbench, passed all 24 items again (build G2 of the run record "Release 1.1"). The release run of 1.1 at d8ec93a passed the 24 items on the netlists of 1.1, with the three new cases in the ``latency`` run. The recorded run of release 1.2 from an empty build/ at a9cb367 and its release run from an empty build/ at 8858a72 passed the 24 items on the netlists of 1.2, with ``disable_in_flight`` and ``rejected_drift`` played in the ``apb_reset`` and ``modulations`` runs, as the run of the same netlists at 9637dcd had.
 
 Model tests
 -----------

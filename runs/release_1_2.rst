@@ -182,3 +182,17 @@ Stage by stage, build R gave the databases of builds H to H3 byte for byte (SHA-
 
 Sign-off's figures are those of build H3: 880 and 357 cycles, die 2,945,760 um2, 49,850 cells as ``size`` counts them, power 102.8 mW at ``typ_1p20V_25C``, IR drop 0.135% and 0.122%, coverage 1,472 of 1,478 lines and 471 of 475 branches, and 24 of 24 gatesim items. The mutant check caught 29 of 30 mutants over all modules (build H3: 28 of 30) and 19 of 20 in control logic. The difference is ``u_gate.product_imag_low[4]`` stuck at 1, which sign-off's bounded proof ended as equivalent in this run and left a survivor in build H3's; the project's own proof of that mutant is in the test plan (section "Mutants").
 
+Release run
+-----------
+
+Build R2 (``/var/cache/channel_tracker/R2/tree``, a fresh clone of 8858a72 with an empty build/) ran ``make signoff THREADS=7 SIGNOFF_ARGS=--release`` once, from 08:20 to 10:12 (1 h 52 min), beside build R's last stages and the CI run. make ended with exit status 0 and every own check passing:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 108 s
+   PASS  lvs          11 of 11 items passed, 580 s
+   PASS  drc          3 of 3 items passed, 597 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS channel_tracker: 31 passed; not applicable: frozen, levels, faults
+
+DRC ran the 590 main rules, which a release run of over 10,000 cells keeps to. Every figure of the record equals the recorded one (setup +0.01542 ns, hold +0.055332 ns, 102.82 mW, 32,218 timed endpoints). Every stage database and the Liberty models are byte-identical to build R's, the global route's aside, and so is the abstract, which stayed equal to the committed one. The mutant check caught 28 of 30 over all modules, with ``u_gate.product_imag_low[4]`` stuck at 1 a survivor again (build R: proved equivalent), and 19 of 20 in control logic.

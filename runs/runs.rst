@@ -677,3 +677,14 @@ One row for each run that reached a stage. Timing is at ``slow_1p08V_125C`` for 
      - 65,505
      - 1,000,647
      - ``release_1_2.rst``
+   * - build R2, release run (``make signoff SIGNOFF_ARGS=--release`` from an empty build/)
+     - 8858a72
+     - signoff run
+     - 0.015
+     - 0
+     - 0.055
+     - 0
+     - pass
+     - 65,505
+     - 1,000,647
+     - ``release_1_2.rst``

@@ -8,33 +8,33 @@ The specification is in `doc/plan.rst` (units, arithmetic, memories, cycle budge
 
 ## Status
 
-Release 1.2 is the block as it stands: the RTL of release 1.1 with two faults mended (the lock of a symbol in flight and the drift of rejected bins), laid out again from synthesis (see "Release 1.2" below). It is signed off: `make signoff THREADS=7 SIGNOFF_ARGS=--record` from an empty build/ at a9cb367 rebuilt every stage to GDS, both ECO rounds and the patch stage included, and ended SIGNOFF PASS with 30 checks passed and the own checks passing (run record "Release 1.2", section "Sign-off from an empty build"). Release 1.2 is commit 8858a72, which adds only run records to a9cb367; the run's record `runs/signoff.csv` came out byte-identical to the committed one. No release run (`SIGNOFF_ARGS=--release`) has been made for 1.2. Release 1.1, commit f92ca70, and release 1.0.1, commit a75ec9b, are the signed-off releases before it, and release 1.0, commit e89c61b, is kept below with what was found after it. `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
+Release 1.2 is the block as it stands: the RTL of release 1.1 with two faults mended (the lock of a symbol in flight and the drift of rejected bins), laid out again from synthesis (see "Release 1.2" below). Release 1.2 is commit 8858a72, and it is signed off: its release run, `make signoff THREADS=7 SIGNOFF_ARGS=--release` from an empty build/ at 8858a72, rebuilt every stage to GDS, both ECO rounds and the patch stage included, and ended SIGNOFF PASS with 31 checks passed, the record within its bounds in 17 of 17 figures, and the own checks passing. Its record `runs/signoff.csv` comes from the recorded run, `make signoff THREADS=7 SIGNOFF_ARGS=--record` from an empty build/ at a9cb367, whose stage inputs are the same (SIGNOFF PASS, 30 checks passed, own checks passing, with the kit's extra DRC rules). Both runs gave the same database at every stage, the global route's aside (run record "Release 1.2", section "Sign-off from an empty build"). Release 1.1, commit f92ca70, and release 1.0.1, commit a75ec9b, are the signed-off releases before it, and release 1.0, commit e89c61b, is kept below with what was found after it. `make signoff` builds every stage to GDS, repairs the routed database in two ECO rounds and a patch stage (hold at the SRAM inputs, nets that the extraction finds in pieces), builds the hand-off views, runs the complete sign-off run in both modes and the own checks.
 
 What a rebuild on another machine gives: release 1.0 did not repeat on another machine. The cause found here is that OpenROAD orders some objects by their addresses, so that its results follow the checkout's path and the environment (`runs/repeatability.rst`). Since f4f43a4 every OpenROAD and Yosys step runs from a fixed path with a fixed environment, and builds at different paths, environments and processor sets gave the same databases on one machine (`runs/release_1_0_1.rst`). A machine of the same kind with the same kit and tools should give the same; that was not tried, and another kernel, C library or OpenROAD build can part them again. Sign-off does not rest on it: the Liberty models are not compared with committed copies but delivered with their SHA-256, the abstract that is compared carries no timing, and each build signs off on its own.
 
 | Target | Specification | Measured, release 1.2 | Source |
 | --- | --- | --- | --- |
-| Sustained symbol time, four contexts | at most 1,120 cycles | 880 cycles | signoff `goals`, sign-off run of release 1.2 from an empty build/, a9cb367 |
-| Update latency, one context | at most 420 cycles | 357 cycles | signoff `goals`, sign-off run of release 1.2 from an empty build/, a9cb367 |
-| Die area | at most 2,946,000 um2, 1.4:1 | 2,945,760 um2 (2,024.16 x 1,455.30 um) | signoff `goals`, sign-off run of release 1.2 from an empty build/, a9cb367 |
+| Sustained symbol time, four contexts | at most 1,120 cycles | 880 cycles | signoff `goals`, release run of 8858a72 from an empty build/ |
+| Update latency, one context | at most 420 cycles | 357 cycles | signoff `goals`, release run of 8858a72 from an empty build/ |
+| Die area | at most 2,946,000 um2, 1.4:1 | 2,945,760 um2 (2,024.16 x 1,455.30 um) | signoff `goals`, release run of 8858a72 from an empty build/ |
 | Setup WNS at `slow_1p08V_125C`, placed | no worse than -0.36 ns at placement | -0.014 ns | placement stage of the same run |
-| Setup and hold at every corner and mode, routed | no miss | setup +0.015 ns (slow), hold +0.055 ns (fast) | signoff `slack`, sign-off run of release 1.2 from an empty build/, a9cb367 |
+| Setup and hold at every corner and mode, routed | no miss | setup +0.015 ns (slow), hold +0.055 ns (fast) | signoff `slack`, release run of 8858a72 from an empty build/ |
 | Engine area in its region | the whole engine between the four banks | inside its region (`make check-engine-region` passes) | own checks of the same run (`runs/floorplan.rst`) |
 | SRAM clock lead at `slow_1p08V_125C` | planned 0.8 to 0.9 ns, clock slew under 0.15 ns | 0.47 to 0.79 ns, slew 0.092 ns | final stage of the same run |
-| Cells | at most 62,000 | 49,850 logic cells after synthesis, buffers and ties aside, as signoff `size` counts them; the final database holds 65,505 standard cells without fill | signoff `size` and final stage, sign-off run of release 1.2 from an empty build/, a9cb367 |
-| DRC and LVS | clean | clean (862 rules with the kit's extra ones) | signoff `drc` and `lvs`, sign-off run of release 1.2 from an empty build/, a9cb367 |
-| Power at `typ_1p20V_25C` | | 102.82 mW; static IR drop 0.14% | signoff `power`, sign-off run of release 1.2 from an empty build/, a9cb367 |
-| Mutants caught | 26 of 30, and 14 of 20 in control | 29 of 30, and 19 of 20 | signoff `mutants`, sign-off run of release 1.2 from an empty build/, a9cb367 (28 of 30 in an earlier run of the same database: see the test plan, section "Mutants") |
-| Coverage | at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage`, sign-off run of release 1.2 from an empty build/, a9cb367 |
+| Cells | at most 62,000 | 49,850 logic cells after synthesis, buffers and ties aside, as signoff `size` counts them; the final database holds 65,505 standard cells without fill | signoff `size` and final stage, release run of 8858a72 from an empty build/ |
+| DRC and LVS | clean | clean: the 590 main rules in the release run, 862 with the kit's extra ones in the recorded run | signoff `drc` and `lvs`, release run of 8858a72 and recorded run of a9cb367, each from an empty build/ |
+| Power at `typ_1p20V_25C` | | 102.82 mW; static IR drop 0.14% | signoff `power`, release run of 8858a72 from an empty build/ |
+| Mutants caught | 26 of 30, and 14 of 20 in control | 28 of 30, and 19 of 20 | signoff `mutants`, release run of 8858a72 from an empty build/ (29 of 30 in the recorded run of the same design: see the test plan, section "Mutants") |
+| Coverage | at least 90% of lines and branches | 99.6% of lines, 99.2% of branches | signoff `coverage`, release run of 8858a72 from an empty build/ |
 | Butterfly units | 2 (3 must elaborate) | 2; 3 synthesizes to 61,612 cells | `runs/synthesis_size.rst` |
 
 Open:
 
-- No release run (`SIGNOFF_ARGS=--release`) has been made for 1.2, so its record has not been compared against bounds. The route stage's fallback to a full global route, for an incremental global route that ends with overflow, has not run in a build that reached sign-off.
+- The route stage's fallback to a full global route, for an incremental global route that ends with overflow, has not run in a build that reached sign-off.
 - Setup margins are small and each ECO round's reroute costs slack on the nets that it changed, since the round estimates them from placement (`runs/release_1_0_1.rst`, `runs/release_1_2.rst`).
 - The register tree of 1.2 left `load_credit_return[0]`, `load_credit_return[1]` and two registers beside them on leaves 0.3 to 0.42 ns later than the input-stage registers that they feed; the second ECO round moves them to earlier leaves (launch skew), a repair of the tree's result rather than of its cause, which was not traced.
 - The SRAM lead is below the plan's figure; the plan takes the slack at the SRAM pins as its window.
-- Two mutants survive in the sign-off run, and a third (`product_imag_low[4]` stuck at 1) survives or is proved equivalent by sign-off's bounded proof from one run to the next on the same design; the project's own proof shows it equivalent. All three are listed with their reasons in the test plan (`doc/verification.rst`, section "Mutants").
+- Three mutants survive in the release run, two of them in the draw over all modules and one in control logic. In the recorded run sign-off's bounded proof found one of the three, `product_imag_low[4]` stuck at 1, equivalent, and the project's own proof shows it so. All three are listed with their reasons in the test plan (`doc/verification.rst`, section "Mutants").
 - At threshold 15 and `trunc_length` 16, some channels give wrong 64-QAM decisions at the band-edge bins from the training estimate alone, since a context at threshold 15 never corrects it (`doc/verification.rst`, section "Release 1.2").
 - The Liberty models place the block's clock 16 to 29 ps late where the chip drives the clock pins with an `sg13g2_buf_4`, since a model gives the wire to the first tree buffer only as a lumped capacitance (`doc/integration.rst`, section "Known limits and open items").
 - Builds repeat at different paths, environments and processor sets on one machine at a fixed thread count; a build on another machine was not tried. The global-route database differs in its bytes between builds that agree everywhere else; the cause was not traced.
@@ -50,7 +50,7 @@ Release 1.2 mends two faults of release 1.1 on legal input, in the RTL, the spec
 
 The ports, registers, reset values and cycle figures are those of release 1.1, and so is the strict threshold, which `rtl/` now holds. LLRs and estimates are not bit-identical to those of 1.1. The two changes need new logic in the butterfly units and the scheduler, which the spare cells of 1.0.1 cannot give, so the block was laid out again with the flow of 1.0.1 and three changes found on the way (`runs/release_1_2.rst`): the route stage routes every net again when the incremental global route after repair ends with overflow, it leaves hold to the ECO rounds, and the second ECO round moves a register that launches many misses from a late leaf of the clock tree to an earlier one.
 
-Release 1.2 is commit 8858a72. Its sign-off run is `make signoff THREADS=7 SIGNOFF_ARGS=--record` from an empty build/ at a9cb367, whose stage inputs are those of 8858a72 (run record "Release 1.2", section "Sign-off from an empty build").
+Release 1.2 is commit 8858a72. It is signed off by its release run from an empty build/, with its record from the recorded run from an empty build/ at a9cb367 (see "Status").
 
 | Figure | Release 1.1 | Release 1.2 |
 | --- | --- | --- |
@@ -58,19 +58,19 @@ Release 1.2 is commit 8858a72. Its sign-off run is `make signoff THREADS=7 SIGNO
 | Power at `typ_1p20V_25C`; IR drop | 102.17 mW; 0.14% | 102.82 mW; 0.14% |
 | Standard cells without fill | 64,472, 993,792 um2 | 65,505, 1,000,647 um2 |
 | DRC, LVS | 0 violations, clean | 0 violations (862 rules with the kit's extra ones), clean |
-| Bench, mutants, coverage | 880 and 357 cycles; 28 of 30 and 19 of 20; 99.6% and 99.2% | 880 and 357 cycles with the two new cases; 29 of 30 and 19 of 20; 99.6% of lines, 99.2% of branches |
-| Verdict | SIGNOFF PASS, release run at f92ca70 | `make signoff` from an empty build/ at a9cb367: SIGNOFF PASS, 30 checks passed, record written (not compared); own checks pass |
+| Bench, mutants, coverage | 880 and 357 cycles; 28 of 30 and 19 of 20; 99.6% and 99.2% | 880 and 357 cycles with the two new cases; 28 of 30 and 19 of 20; 99.6% of lines, 99.2% of branches |
+| Verdict | SIGNOFF PASS, release run at f92ca70 | release run from an empty build/ at 8858a72: SIGNOFF PASS, 31 checks passed, record 17 of 17 within bounds; own checks pass |
 
-SHA-256 of the release files of 1.2, written by `make views` in that run (the GDS and SPEF files carry the date they were written, so a rebuild gives other sums for them; the abstract is `views/channel_tracker.lef`):
+SHA-256 of the release files of 1.2, written by `make views` in the release run (the GDS and SPEF files carry the date they were written, so a rebuild gives other sums for them; the abstract is `views/channel_tracker.lef`):
 
 | File | SHA-256 |
 | --- | --- |
-| `channel_tracker.gds` | `fc4936d36a527ee41c79c8ba8402b3c8ae09d33fd470bff20fc14c683b37c6b0` |
+| `channel_tracker.gds` | `94432d7800060918eebc22e5fbea9e4773ef46cedd1692385026a903d6ae00ef` |
 | `channel_tracker.v` | `399f9977f7da6af2b3a02406360e556dce5d71c8c922427fe2b2b65868218918` |
 | `channel_tracker_physical.v` | `b5da02fe57d32382d91ab114839879b1d6b5853dec9cbd2e734abddec1da57d3` |
-| `channel_tracker_fast_1p32V_m40C.spef` | `c9112fd484f5b87c889550e32c4b5a575bb1315a046d38999afe65f8f38a492e` |
-| `channel_tracker_slow_1p08V_125C.spef` | `ccee065aa3ec832ed09b6ffd3af28aaa65cc8922736601f9ff0576426c5bbcb7` |
-| `channel_tracker_typ_1p20V_25C.spef` | `e4b79819535493ea755e86cd167db2706157a6911e6824863ebe56c093dd5aa8` |
+| `channel_tracker_fast_1p32V_m40C.spef` | `21f06144d46cabeff08e8cfb6f5101224ab7f1cbb2ca7c0217c3c4a1ba3c90e2` |
+| `channel_tracker_slow_1p08V_125C.spef` | `a47853c88009a6cbf456e3088aa1d7df26b11c8f2de02389946c864578bebe06` |
+| `channel_tracker_typ_1p20V_25C.spef` | `d806acc054d2b929e01044b7705f9b27d0dbde8d82dcd0ed986ec4cab60ce8c8` |
 | `channel_tracker_func.sdc` | `32ec6ad348d320476606b913e8f77a52d6bb58fb9afe9f841e5530b643f5d266` |
 | `channel_tracker_shift.sdc` | `aa2567235fed1b274e0802530f569a5dcce0889a4eec3175e4876c264b64b008` |
 | `channel_tracker_fast_1p32V_m40C.lib` | `e30d04ed5a29a3ee758800ea9a29ed81d03cc18abaa5c93c79e97427dee26f80` |
